@@ -34,8 +34,19 @@ clean-tile:
 # step and fails at the end if any step failed.
 .PHONY: signoff own-checks
 ifndef LEVEL
+# The tile comes first; its two sign-offs then run one after the other on four
+# threads beside the top's flow on eight, and the top's two side by side.
 signoff:
-	$(MAKE) -k tile-views tile-signoff tile-signoff-shift top-views top-signoff top-signoff-shift own-checks
+	status=0; \
+	$(MAKE) -k tile-views || status=1; \
+	$(MAKE) -k -j2 tile-signoffs top-views || status=1; \
+	$(MAKE) -k -j2 top-signoff top-signoff-shift || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+.PHONY: tile-signoffs
+tile-signoffs:
+	$(MAKE) -k tile-signoff tile-signoff-shift
 
 own-checks:
 	$(MAKE) -k -j3 top-own-checks scan-checks
@@ -215,12 +226,15 @@ $(OUT)/views/$(DESIGN).lef: $(if $(filter final,$(VIEW_STAGE)),$(FINAL)/$(DESIGN
 
 # Sign-off of the level, all checks, and its shift-workload variant
 .PHONY: signoff signoff-shift
+# SIGNOFF_FLAGS= on make's command line leaves runs/signoff.csv as it is
+SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?= --record
 signoff: $(FINAL)/$(DESIGN).gds
-	signoff run signoff/$(LEVEL).toml --out $(BUILD_DIR)/so_$(subst spm_,,$(LEVEL))_full -j $(BACK_END_THREADS)
+	signoff run signoff/$(LEVEL).toml --out $(BUILD_DIR)/so_$(subst spm_,,$(LEVEL))_full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-shift: $(FINAL)/$(DESIGN).gds
 	signoff run signoff/$(LEVEL).toml -D variant=shift -D "workload=test=shift,seed=4 +period_ns=5" -D power_mode=shift \
-	  --out $(BUILD_DIR)/so_$(subst spm_,,$(LEVEL))_shift -j $(BACK_END_THREADS)
+	  --out $(BUILD_DIR)/so_$(subst spm_,,$(LEVEL))_shift -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Scan shift simulation of the final netlist and chain structure of the final database
 .PHONY: scan-shift scan-chains

@@ -28,6 +28,19 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 source constraints/spm_top_common.sdc
 
+# Hold into the ranking input registers
+# These registers capture the tiles' match outputs. Flat timing of the top, with each
+# tile's netlist and parasitics, reads such paths 3 to 6 ps worse than the top does
+# through the tile's timing view: in top run 3 the view left +0.3 ps at the fast corner
+# where flat timing read -2.9 ps (u_tile7 match into u_ranking.slice_score). Their
+# clock pins get 6 ps more hold uncertainty here, so that repair leaves that margin on
+# them. Flow only: the mode constraints of sign-off keep 8 ps.
+set ranking_inputs [get_pins -quiet {u_ranking.slice_valid*/CLK u_ranking.slice_score*/CLK}]
+if {[llength $ranking_inputs] == 0} {
+  error "spm_top_flow.sdc: no clock pin of a ranking input register found"
+}
+set_clock_uncertainty -hold 14 $ranking_inputs
+
 # Segment and candidate ports
 set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 420 [get_ports {seg_valid[*] seg_data[*]}]

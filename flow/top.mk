@@ -2,7 +2,7 @@
 
 TOP_BUILD := build/spm_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_PERIOD_PS := 941
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -183,8 +183,8 @@ $(TOP_BUILD)/groute.odb: $(TOP_STAMPS)/groute
 # Fill and detailed route, by the tile's script
 top-droute: $(TOP_BUILD)/droute.odb
 
-# Detailed routing has a thread count of its own, beside a tile run of eight
-TOP_DROUTE_THREADS := 6
+# Detailed routing and the fix stages have a thread count of their own
+TOP_DROUTE_THREADS := 8
 
 $(TOP_STAMPS)/droute: $(TOP_BUILD)/groute.odb FORCE
 	@$(call top_hash,$< flow/load.tcl flow/detail_route.tcl,\
@@ -354,14 +354,17 @@ top-early: $(TOP_BUILD)/place.odb
 top-early-synth: $(TOP_BUILD)/synth/spm_top.v
 	signoff run signoff/spm_top.toml --early $(TOP_BUILD)/synth/spm_top.v --out build/flow_early_top_synth
 
+# Both workloads run side by side under make signoff, six threads each
+TOP_SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?= --record
 top-signoff: $(TOP_FINAL)/spm_top.gds
 	signoff run signoff/spm_top.toml -D tile_views=$(TILE_VIEWS) -D tile_gds=$(TILE_GDS) \
-	  --out build/so_top_full -j $(TOP_THREADS)
+	  --out build/so_top_full -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 top-signoff-shift: $(TOP_FINAL)/spm_top.gds
 	signoff run signoff/spm_top.toml -D tile_views=$(TILE_VIEWS) -D tile_gds=$(TILE_GDS) \
 	  -D variant=shift -D workload=test=shift,seed=2 -D power_mode=shift -D tile_report=build/so_tile_shift/report.json \
-	  --out build/so_top_shift -j $(TOP_THREADS)
+	  --out build/so_top_shift -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Hand-off views of the top: GDS, abstract LEF, netlist, parasitics, the mode
 # constraints, and Liberty of each corner from a session of its own, written
