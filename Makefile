@@ -45,8 +45,9 @@ signoff:
 	exit $$status
 
 .PHONY: tile-signoffs
+# Serial under the caller's -j2, so that the top's flow keeps the second job
 tile-signoffs:
-	$(MAKE) -k tile-signoff tile-signoff-shift
+	$(MAKE) -j1 -k tile-signoff tile-signoff-shift
 
 own-checks:
 	$(MAKE) -k -j3 top-own-checks scan-checks
