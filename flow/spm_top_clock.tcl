@@ -31,7 +31,13 @@ proc cell_location {pin} {
   } else {
     set box [$inst getBBox]
   }
-  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  # The cell's centre, kept 1 um inside the core. The lower-left corner of a cell
+  # on the core's edge stopped insert_buffer with a negative distance (RSZ-0086).
+  set core [[ord::get_db_block] getCoreArea]
+  set inset [ord::microns_to_dbu 1.0]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 proc mux_output {mux} {
