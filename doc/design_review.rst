@@ -33,7 +33,9 @@ The "Status" column says whether the covering test or run has been done.
        first two stages.
      - Floorplan check (pin sides and bands), placed timing of the broadcast
        to tiles 3 and 7.
-     - open
+     - fixed; ``make top-check`` passes the ports' edges on closing run 1's
+       placement, and the sign-off of top run 3 passes setup in every mode
+       (+22.0 ps at SS)
    * - 2
      - 20 um of side strips cannot hold the crossbar and ranking registers
        and a delay line of whole segments, and rows under 14 um get no taps.
@@ -41,7 +43,9 @@ The "Status" column says whether the covering test or run has been done.
      - Only the candidate's inner fields are delayed, in the north strip. Side
        strips of at least 16 um, outline about 324 x 174 um.
      - Floorplan check on the placed top (strip widths, taps).
-     - open
+     - fixed; ``make top-check`` on closing run 1's placement: west strip
+       32.4 um, east 16.4 um, south and north 15.1 um; sign-off's placement
+       check passes on top run 3
    * - 3
      - A window write during traffic gives up to three sectors a mix of old
        and new window fields.
@@ -85,8 +89,8 @@ The "Status" column says whether the covering test or run has been done.
      - moderate
      - One insertion target for every branch of ``scan_clk0``.
      - Skew script on ``scan_clk0`` in shift and capture.
-     - flat timing of the routed top: 71.9 ps in shift and 93.5 ps in
-       capture at SS
+     - fixed; skew check on top run 3 with the tile's netlist: 64.3 ps in
+       shift and 64.7 ps in capture at SS, against 100 ps
    * - 8
      - OpenSTA passes no rising edge through an ICG whose test enable is held
        at 1, so a flow SDC with ``scan_en`` at 1 leaves shift paths untimed.
@@ -94,8 +98,8 @@ The "Status" column says whether the covering test or run has been done.
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and the
        sign-off modes hold them by case analysis.
      - Sign-off hold at the fast corner in shift mode, hold-buffer share.
-     - routed top: hold -9.1 ps at FF on one scan path in every mode, hold
-       buffers 8.72% against 8%
+     - fixed; the sign-off of top run 3 passes hold at FF in shift mode
+       (+4.2 ps), and hold buffers take 3.38% of the block's cell area
    * - 9
      - Scan flops have no asynchronous reset, so a reset waits for clock
        edges.
@@ -112,7 +116,8 @@ The "Status" column says whether the covering test or run has been done.
      - 0.3% for the tile, 2.1% for the top at workload power. 20 um pads fed
        at points on the M9 straps, wide M8 and M9 straps.
      - Sign-off IR at both levels with both workloads.
-     - open
+     - fixed; tile run 3 reads 0.19% and 0.04% against 0.3%, top run 3
+       1.00% and 0.21% (worst rail) against 2.1%, functional and shift
    * - 11
      - A tile outline sized at 62% from plain flops reaches 68% once the flops
        become scan flops.
@@ -128,8 +133,8 @@ The "Status" column says whether the covering test or run has been done.
      - LVT flops, 750 ps inside a level and 710 ps for the stages that cross
        the hierarchy.
      - Placed timing at SS for every stage, SLVT share script.
-     - tile run 2 routed at -4.0 ps (4 endpoints) and -0.5 ps on one
-       pass-through bit; SLVT 25.0%
+     - fixed; tile run 3 passes setup at SS (+3.2 ps) with 21.1% SLVT cells,
+       and top run 3 (+22.0 ps) with 1.2%
    * - 13
      - An AHB access in the first cycle after ``ahb_hresetn`` is released is
        ignored while the bridge is still held by a reset synchronizer, but
@@ -162,8 +167,8 @@ The "Status" column says whether the covering test or run has been done.
        missed hold by 82.5 ps after the clock tree.
      - Capture-mode hold of the top at the fast corner, sign-off and flat
        timing; top bench shift run, capture part.
-     - fixed in the RTL; routed top's capture hold -9.1 ps at FF on one scan
-       path, the same path as in shift
+     - fixed; the sign-off of top run 3 passes capture hold at FF (+4.2 ps),
+       and flat timing reads +3.3 ps there
    * - 16
      - The tile synthesizes to 29,482 cells and 2,996 flops at two windows, not
        24,000, so at 62% it needs an 82.62 um square instead of 70 um, and
@@ -199,7 +204,8 @@ The "Status" column says whether the covering test or run has been done.
        ground. The sign-off modes hold ``scan_en`` by case analysis and do not
        use the exception.
      - Sign-off shift and capture timing of the tile.
-     - open
+     - fixed; tile run 3 passes shift and capture at every corner (setup
+       +4062.2 ps, hold +12.0 ps)
    * - 19
      - In the test modes a core reset of one ``scan_clk0`` edge, landing just
        after the bridge raised a request, clears the core's guard while the
@@ -233,8 +239,9 @@ The "Status" column says whether the covering test or run has been done.
        over every macro; it now gets M8 as a layer without capacity, and the
        flow fails if any net is routed there.
      - Global route of the top, and the top's routing check in sign-off.
-     - fixed; the routed top's sign-off passes the routing check except 8
-       shorts of a supply rail with the tiles' abstract (runs/top-signoff-1.rst)
+     - fixed; the 8 shorts of the first routed top (runs/top-signoff-1.rst)
+       went with the rails cut clear of the tiles, and the routing check
+       passes in the sign-off of top run 3
    * - 21
      - The tile's scan enable drives about 3,000 loads through a tree that
        its timing view gives 934 ps of setup. With the test-mode inputs moved
@@ -255,7 +262,8 @@ The "Status" column says whether the covering test or run has been done.
      - Each top chain has 95 to 100% of the tile's chain length, and the
        top's check requires all 38 chains within 10% of each other.
      - Top placement's chain report and ``make top-check``.
-     - fixed; trial placement 713 to 749 flops against 749
+     - fixed; top run 3 716 to 739 flops and closing run 1 715 to 746,
+       against the tiles' 749 (``make top-check``)
    * - 23
      - The chain order weighs the hops between registers but not the wires
        from the scan ports to the first and last register of each chain, so
@@ -264,7 +272,8 @@ The "Status" column says whether the covering test or run has been done.
      - None yet. The ports' wires are buffered at the pin and repaired like
        any other net.
      - Hold and slew at the scan ports in sign-off.
-     - open
+     - open: the order still leaves the port wires out. The sign-off of top
+       run 3 passes hold and slew at every scan port.
    * - 24
      - The top's stitching and its check read the tile's chain length with a
        loose pattern from a fixed path, so a missing or changed report gave
@@ -285,7 +294,8 @@ The "Status" column says whether the covering test or run has been done.
        phase's own clock latency, and the tiles 1 and 5 path read +1.621 ns
        in shift on the first routed top, so capture is about +0.37 ns there.
      - Top sign-off capture timing.
-     - open until the top's sign-off run
+     - fixed; top run 3 passes capture at every corner (setup +307.9 ps at
+       SS)
    * - 26
      - The interface explained the minimum test-mode reset by the request
        synchronizer draining, which predicts a failure at two edges, while
@@ -327,7 +337,8 @@ The "Status" column says whether the covering test or run has been done.
      - moderate
      - An M7 pair of its own at each of the four strip ends.
      - Sign-off IR of the routed top.
-     - fixed in the grid; open until the top's sign-off run
+     - fixed; top run 3 reads 0.92% (VDD) and 1.00% (VSS) in the functional
+       workload, against 2.1%
    * - 30
      - The M5 and M6 straps every 2.7 um in the strips take 18% of M5's and
        31 to 33% of M6's tracks with the wide-metal spacing, and the via
@@ -338,7 +349,8 @@ The "Status" column says whether the covering test or run has been done.
        with the new grid had no overflow on any layer (M3 18.8%, M5 10.3%,
        M6 11.0% used).
      - Global route of the top.
-     - trial passes; open until the top's run
+     - fixed; global route of top run 3 and of closing run 1 had no overflow
+       on any layer
    * - 31
      - The drop was derived with the tile current spread at its pins, where
        the solver ties a tile's pins of one rail to one node. A sheet model
@@ -349,7 +361,9 @@ The "Status" column says whether the covering test or run has been done.
      - The specification states the lower margin. The channel and the
        clock tree's share of power are not derived separately.
      - Sign-off IR of the routed top in both workloads.
-     - open until the top's sign-off run
+     - fixed; top run 3 reads 6.4 mV (VDD) and 7.0 mV (VSS) at 220.1 mW,
+       under the 7.6 mV predicted and the review's 12 mV; the channel and the
+       clock tree are still not derived separately
    * - 32
      - Minor points of the same review: the floorplan's clearance check uses
        each layer's minimum spacing, not the wide-metal spacing, and skips
@@ -360,4 +374,4 @@ The "Status" column says whether the covering test or run has been done.
        centre line of a pair's first strap (checked on the floorplan). The
        clearance check is left as it is; sign-off's DRC covers the spacing.
      - Sign-off DRC of the top.
-     - open until the top's sign-off run
+     - fixed; the sign-off DRC of top run 3 passes on its 160 windows

@@ -1,0 +1,146 @@
+Closing run 1: make signoff from an empty build folder
+=====================================================
+
+This run is the closure issue's ``make signoff`` from committed files on an
+empty ``build/`` (the machine of the earlier runs had been replaced, so
+nothing was left of them). Thread counts are pinned: eight for every stage of
+both levels, four for each of the tile's sign-off runs (one after the other,
+beside the top's flow) and six for each of the top's (side by side).
+
+Starts
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - Commit
+     - What ran
+   * - 2026-12-23 21:18
+     - dfb9ac2
+     - ``make tile-views`` on the empty folder: synthesis to clock tree, then
+       stopped during global routing so that ``make signoff`` could take over
+   * - 21:31
+     - ce02ada
+     - ``make signoff``; the tile's stages up to the clock tree were up to date
+       (the tile's files are the same in both commits), so it began with the
+       tile's global route
+   * - 23:44
+     - 3255364
+     - ``make signoff`` again. Under ``-j2`` the tile's two sign-off runs had
+       taken both job slots and the top waited; they now run one after the
+       other. The tile's sign-off runs began anew.
+   * - 23:59
+     - aacae73
+     - ``make signoff`` again. The top's clock stage stopped in the padding of
+       the register groups (``[ERROR RSZ-0086] metersToDbu(-4.1999999893960196e-08)
+       cannot convert negative distances``): a delay buffer was placed at the
+       lower-left corner of its sink cell, which lay on the core's edge. It now
+       goes to the cell's centre, kept 1 um inside the core.
+
+Each stage ran once from content that did not change after it ran, so the
+folder holds what one ``make signoff`` at aacae73 gives: make, run again on
+that commit, finds every stage up to date.
+
+Changes made for this run (commit ce02ada)
+------------------------------------------
+
+* Hold into the ranking input registers. In top run 3 flat timing read
+  -2.9 ps on a path from tile 7's ``match`` outputs into
+  ``u_ranking.slice_score``, where the top's flow, through the tile's timing
+  view, had left +0.3 ps. The flow's constraints now give the clock pins of
+  the 336 ranking input registers 14 ps of hold uncertainty instead of 8, so
+  that repair leaves 6 ps more on those paths. Sign-off's mode constraints
+  are unchanged.
+* Thread counts of the top: eight for every stage (four before, six for
+  detailed routing and the fix stages).
+* ``make signoff`` runs the tile's sign-off runs beside the top's flow and
+  the top's two side by side, each with ``--record``.
+
+Tile
+----
+
+The tile is the same as tile run 3: its flow files have not changed since
+then, and its sign-off figures equal run 3's (``--record`` left the tile's rows
+of runs/signoff.csv as they were).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis to placement
+     - 426 s
+     -
+   * - clock tree
+     - 179 s
+     -
+   * - global route
+     - 534 s
+     -
+   * - detailed route
+     - 108.5 min (12.9 GB)
+     - 0 violations after the 6th iteration (53 minutes in tile run 3, on the
+       earlier machine)
+   * - fix on the routed database
+     - 114 s
+     - 6 paths under the 3 ps setup margin, 58 cells moved to SLVT, no net
+       routed again
+   * - finish, stream, views (one corner a session)
+     - 198 s
+     -
+
+Sign-off (``make tile-signoff``, four threads, --record):
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_tile-func: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   setup +3.2 ps (SS), hold +13.8 / +12.0 / +12.6 ps (SS / TT / FF), IR 0.19% at 25.57 mW
+
+``signoff run signoff/spm_tile.toml --release --out build/so_tile_release -j 3``:
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (flow's own timing)
+   * - synthesis
+     - 33 s
+     - 2,252.8 um2 of cells
+   * - floorplan, placement
+     - 27 s, 144 s
+     - 16,271 cells, 2,791.9 um2, 4,369 flops; setup +16.5 ps at SS
+   * - clock tree
+     - 424 s
+     - core_clk skew 109.5 ps from the tree builder, 68.4 ps after the padding;
+       1,197 hold buffers (3.86%); hold +4.0 ps at FF
+   * - global route
+     - 571 s
+     - overflow 0 on every layer; setup +10.4 ps, hold +4.0 ps; core_clk
+       skew 71.9 ps at SS, 59.7 ps at FF; 19,173 cells, 3,179.1 um2, hold
+       buffers 4.06%; 22 pins over 320 ps of slew (below)
+
+At global route the 22 pins over the slew limit are the scan-enable pins of
+configuration registers and of the two clock gates of ``u_config_regs``, up
+to 398 ps. The last net of that scan-enable tree, ``wire6505`` (BUFx8), has 22
+loads and 49 fF, and on the placement estimate its far loads see 310 ps with
+102 ps of wire delay: the slew there comes from the wire, spread over the
+slices' registers, not from the driver. repair_design after global route
+left them, as in top run 3; the fix stages on the routed database take them.
+
+``make top-check`` on this placement (two threads, beside the run) finds 0
+failures: the west strip 32.4 um, the east 16.4 um, south and north 15.1 um,
+channels of 4.320 um and gaps of 4.212 um, 898 ports on their edges, and the
+top's six chains at 723, 718, 715, 727, 740 and 746 flops against the tiles'
+749, each in phase group 0.
+
+Detailed routing of the top started at 00:08 on eight threads.
