@@ -244,7 +244,7 @@ scan-shift: $(FINAL)/$(DESIGN).def
 	  --out $(OUT)/scan_shift --threads 3
 
 scan-chains: $(FINAL)/$(DESIGN).def
-	SCAN_ODB=$(FINAL)/$(DESIGN).odb SCAN_LIBS="$(SLOW_LIBS)" SCAN_REPORT=$(REPORTS)/scan_chains_final.tsv \
+	SCAN_ODB=$(FINAL)/$(DESIGN).odb SCAN_LIBS="$(SLOW_LIBS)" SCAN_REPORT=$(REPORTS)/scan_chains_final.tsv SCAN_ORDER=$(OUT)/scan_order.tsv \
 	  $(OPENROAD) -no_init -exit scripts/scan_chains.tcl
 
 # Checks take the placed tile, or the globally placed one where CI stops there

@@ -638,8 +638,9 @@ capture path, and ``scan_clk1`` to ``scan_clk3`` need not toggle in capture.
 
 In shift mode each chain shifts on its own phase. A scan flop's output is
 inverted from its scan input, so every chain inverts or not according to the
-number of flops in it. The chain plan in the specification lists the length
-and inversion of each chain.
+number of flops in it. "Scan stagger and chains", section "Chains", gives
+the length and inversion of each chain of the signed-off layout, and where
+the order of every chain is written.
 
 Tile ports
 ----------

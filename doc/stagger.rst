@@ -110,8 +110,12 @@ edges.
 Every flop is an SDFHx1, whose only output is inverted, so a chain of odd
 length inverts its data. The tile chains invert, and of the top's own chains
 33, 34 and 35 invert. The tester inverts
-the expected data of an inverting chain. The order of every chain is written
-by the flow to ``build/<level>/scan_chains.tsv``.
+the expected data of an inverting chain. The scan structure check (``make
+scan-checks``) writes the order of every chain, traced from its ``scan_in``
+in the final database, to ``build/spm_tile/scan_order.tsv`` and
+``build/spm_top/scan_order.tsv``, and ``make handoff`` copies both. The top's
+file names each tile's chain by its ``scan_in`` pin, whose order is the
+tile's file.
 
 The shift simulation (``make scan-checks``) passes on all four chains of
 tile run 3 and on all 38 chains of top run 3 with the tile's netlist in each

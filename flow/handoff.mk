@@ -23,7 +23,7 @@ HANDOFF_TILE_FINAL := $(addprefix $(HANDOFF_TILE)/,spm_tile.gds spm_tile.v spm_t
 HANDOFF_TILE_VIEWS := $(addprefix $(HANDOFF_TILE)/,spm_tile.lef spm_tile_ss.lib spm_tile_tt.lib spm_tile_ff.lib)
 HANDOFF_TILE_SDC := $(foreach mode,func shift capture common,$(HANDOFF_TILE)/constraints/spm_tile_$(mode).sdc)
 HANDOFF_TILE_FILES := $(HANDOFF_TILE_FINAL) $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SDC) \
-  $(HANDOFF_TILE)/lef_sides.txt $(HANDOFF_TILE)/ir/ir_maps.txt
+  $(HANDOFF_TILE)/lef_sides.txt $(HANDOFF_TILE)/ir/ir_maps.txt $(HANDOFF_TILE)/spm_tile_scan_order.tsv
 
 $(HANDOFF_TILE_FINAL): $(HANDOFF_TILE)/%: $(TILE_VIEWS)/source.txt
 	@mkdir -p $(@D)
@@ -38,7 +38,7 @@ HANDOFF_TOP_FINAL := $(addprefix $(HANDOFF_TOP)/,spm_top.v spm_top.spef)
 HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/,spm_top.gds spm_top.lef spm_top_ss.lib spm_top_tt.lib spm_top_ff.lib)
 HANDOFF_TOP_SDC := $(foreach mode,func shift capture common,$(HANDOFF_TOP)/constraints/spm_top_$(mode).sdc)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP_FINAL) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SDC) \
-  $(HANDOFF_TOP)/lef_sides.txt $(HANDOFF_TOP)/ir/ir_maps.txt
+  $(HANDOFF_TOP)/lef_sides.txt $(HANDOFF_TOP)/ir/ir_maps.txt $(HANDOFF_TOP)/spm_top_scan_order.tsv
 
 $(HANDOFF_TOP_FINAL): $(HANDOFF_TOP)/%: $(TOP_VIEWS)/source.txt
 	@mkdir -p $(@D)
@@ -47,6 +47,17 @@ $(HANDOFF_TOP_FINAL): $(HANDOFF_TOP)/%: $(TOP_VIEWS)/source.txt
 $(HANDOFF_TOP_VIEWS): $(HANDOFF_TOP)/%: $(TOP_VIEWS)/source.txt
 	@mkdir -p $(@D)
 	cp $(TOP_VIEWS)/$* $@
+
+# Order of every chain, traced in the final database by the scan structure check
+$(HANDOFF_TILE)/spm_tile_scan_order.tsv: $(TILE_VIEWS)/source.txt scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory tile-scan-chains
+	cp $(TILE_BUILD)/scan_order.tsv $@
+
+$(HANDOFF_TOP)/spm_top_scan_order.tsv: $(TOP_VIEWS)/source.txt scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory top-scan-chains
+	cp $(TOP_BUILD)/scan_order.tsv $@
 
 # Mode constraints as sign-off reads them. They stay under constraints/, where
 # each mode's file sources the common one.

@@ -340,7 +340,7 @@ top-scan-shift: $(TOP_FINAL)/spm_top.def
 
 top-scan-chains: $(TOP_FINAL)/spm_top.def
 	SCAN_ODB=$(TOP_FINAL)/spm_top.odb SCAN_TILE_ODB=$(TOP_SCAN_TILE)/spm_tile.odb SCAN_LIBS="$(TOP_LIBS_SS)" \
-	  SCAN_REPORT=$(TOP_BUILD)/reports/scan_chains_final.tsv $(TOP_OPENROAD) scripts/scan_chains.tcl
+	  SCAN_REPORT=$(TOP_BUILD)/reports/scan_chains_final.tsv SCAN_ORDER=$(TOP_BUILD)/scan_order.tsv $(TOP_OPENROAD) scripts/scan_chains.tcl
 
 # Serial, so that two Verilator builds do not run at once under own-checks' -j3
 scan-checks:

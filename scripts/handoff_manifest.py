@@ -61,6 +61,8 @@ class Level:
         for mode in MODES:
             path = f"constraints/{name}_{mode}.sdc"
             rows.append((path, path, f"{path} in the work tree", both))
+        rows.append((f"{name}_scan_order.tsv", f"{self.build}/scan_order.tsv",
+                     f"make {self.short}-scan-chains (scripts/scan_chains.tcl)", both))
         rows.append(("lef_sides.txt", None, f"scripts/check_lef_sides.py {name}.lef", both))
         rows.append(("ir/ir_maps.txt", None, "scripts/check_ir_maps.py, both workloads", both))
         for workload, folder in self.runs.items():

@@ -84,7 +84,7 @@ proc chain_step {net} {
 # One chain from scan_in[index] of a block. Tiles on the way are taken from the traces
 # of the tile's own database, in tile_chains.
 proc trace_chain {block index tile_chains} {
-  set chain [dict create length 0 parity 0 end "" flops {} sinks {} tiles {} error ""]
+  set chain [dict create length 0 parity 0 end "" flops {} items {} sinks {} tiles {} error ""]
   set bterm [$block findBTerm "scan_in\[$index\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     dict set chain error "scan_in\[$index\] is missing or unconnected"
@@ -120,6 +120,7 @@ proc trace_chain {block index tile_chains} {
     if {$kind eq "flop"} {
       dict incr chain length
       dict lappend chain flops $item
+      dict lappend chain items [list flop [$item getName] 1]
       dict lappend chain sinks [$item findITerm CLK]
       set output [$item findITerm QN]
       if {$output ne "NULL"} {
@@ -140,6 +141,7 @@ proc trace_chain {block index tile_chains} {
         return $chain
       }
       dict incr chain length [dict get $inner length]
+      dict lappend chain items [list tile "[$inst getName] scan_in\[$tile_index\]" [dict get $inner length]]
       dict set chain parity [expr {[dict get $chain parity] ^ [dict get $inner parity]}]
       dict lappend chain tiles "[$inst getName]\[$tile_index\]"
       dict lappend chain sinks [$inst findITerm clk]
@@ -336,6 +338,24 @@ check [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops a
 check [expr {[llength $closed_gates] == 0}] "every clock gate has scan_en on SE[without $closed_gates]"
 if {$level eq "spm_top"} {
   check [expr {[llength $first_stages] > 0}] "synchronizer first stages found by name: [llength $first_stages]"
+}
+
+# Order of every chain from its scan_in, for the test patterns: each flop, or a
+# tile's chain by its scan_in pin (that chain's order is in the tile's own file)
+if {[info exists ::env(SCAN_ORDER)]} {
+  file mkdir [file dirname $::env(SCAN_ORDER)]
+  set order [open $::env(SCAN_ORDER) w]
+  puts $order "# Written by scripts/scan_chains.tcl from $::env(SCAN_ODB)"
+  puts $order "chain\tposition\tkind\tname\tflops"
+  dict for {index chain} $chains {
+    set position 0
+    foreach item [dict get $chain items] {
+      lassign $item kind name flops
+      puts $order "$index\t$position\t$kind\t$name\t$flops"
+      incr position $flops
+    }
+  }
+  close $order
 }
 
 if {[info exists ::env(SCAN_REPORT)]} {
