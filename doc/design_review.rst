@@ -125,7 +125,8 @@ The "Status" column says whether the covering test or run has been done.
      - The outline is set from synthesized area with every flop counted as
        its scan flop.
      - Floorplan check of tile utilization after scan insertion.
-     - tile floorplan check passes, 70.8% after routing
+     - tile floorplan check passes, 69.2% of the core after routing in tile
+       run 3
    * - 12
      - The 750 ps stage budget holds only with SLVT flops if RVT flops are
        planned.
@@ -224,7 +225,7 @@ The "Status" column says whether the covering test or run has been done.
        minimum length at each edge of the transfer, followed at once by
        reads; the same sweep with a one-edge reset (``+core_reset_edges=1``)
        as a probe below the minimum.
-     - bench passes at two and three edges (seeds 2 to 10); the one-edge
+     - bench passes at two edges (seeds 2 to 10) and at three (seed 2); the one-edge
        probe fails at reset edge 2 on every seed, as described
        (runs/test-mode-reset.rst)
    * - 20
@@ -279,9 +280,10 @@ The "Status" column says whether the covering test or run has been done.
        loose pattern from a fixed path, so a missing or changed report gave
        no length and the length check was skipped.
      - moderate
-     - Both read the report next to the tile's views, require its header and
-       all four chains, and fail without it. The stitch also checks that
-       every scan flop of the top is on a chain.
+     - Both read the report next to the tile's views and fail without a
+       length from it. The stitch also requires the report's header and all
+       four chains, and checks that every scan flop of the top is on a chain.
+       The check reads the length of chain 0 only.
      - ``make top-check`` with the report missing fails (seen on the trial
        placement).
      - fixed
@@ -372,6 +374,7 @@ The "Status" column says whether the covering test or run has been done.
      - minor
      - Pitch corrected. The pairs are centred, since pdngen's offset is the
        centre line of a pair's first strap (checked on the floorplan). The
-       clearance check is left as it is; sign-off's DRC covers the spacing.
+       clearance check is left as it is, and sign-off's DRC checks the spacing
+       in the windows that it draws (160 of 800 in top run 3).
      - Sign-off DRC of the top.
      - fixed; the sign-off DRC of top run 3 passes on its 160 windows

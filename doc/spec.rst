@@ -566,7 +566,7 @@ Sign-off
 
 The sign-off of top run 3 reads the drop at 220.1 mW in the functional
 workload, worst at tile 6: 6.4 mV (0.92%) on VDD and 7.0 mV (1.00%) on VSS.
-That is under the 7.4 mV (1.06%) that the sum above gives at the cells, and
+That is under the 7.6 mV (1.09%) that the sum above gives at the tiles, and
 under the review's 12 mV, at 220.1 mW against the 238.7 mW that the sum
 takes. In the shift workload (45.6 mW) it reads 0.19% and 0.21%. So the grid
 keeps about half of the top's 2.1% in hand.

@@ -107,7 +107,7 @@ stitch keeps every top chain between 95% and 100% of the tile's chain length,
 so no top chain lengthens the shift, and a load or unload takes 749 shift
 edges.
 
-Every flop is an SDFHx1, whose only output is inverted, so a chain of odd
+Every flop is an SDFH cell (x1 to x4), whose only output is inverted, so a chain of odd
 length inverts its data. The tile chains invert, and of the top's own chains
 33, 34 and 35 invert. The tester inverts
 the expected data of an inverting chain. The scan structure check (``make
@@ -143,7 +143,7 @@ capture, and the figures hold for each of its eight places. Tile run 3 reads
 ps at TT and +12.6 ps at FF, the same as in functional mode.
 
 At the top, the table gives the worst slack of the sign-off of top run 3's
-first fix try (commit e11932d) in each phase group, taken from its per-endpoint timing tables. Group k
+fix stage's second try (commit e11932d) in each phase group, taken from its per-endpoint timing tables. Group k
 holds the pins of tiles k and k+4 and the ``scan_out`` ports of their chains.
 Group 0 also holds the top's own registers, chains 32 to 37 and the
 functional outputs. The paths inside the tiles are the tile's.

@@ -1,11 +1,12 @@
 Closing run 1: make signoff from an empty build folder
-=====================================================
+======================================================
 
 This run is the closure issue's ``make signoff`` from committed files on an
 empty ``build/`` (the machine of the earlier runs had been replaced, so
-nothing was left of them). Thread counts are pinned: eight for every stage of
-both levels, four for each of the tile's sign-off runs (one after the other,
-beside the top's flow) and six for each of the top's (side by side).
+nothing was left of them). Thread counts are pinned: four for the tile up to
+placement, eight for the tile's back end and every stage of the top, four
+for each of the tile's sign-off runs (one after the other, beside the top's
+flow) and six for each of the top's (side by side).
 
 Starts
 ------
@@ -20,17 +21,21 @@ Starts
      - dfb9ac2
      - ``make tile-views`` on the empty folder: synthesis to clock tree, then
        stopped during global routing so that ``make signoff`` could take over
+   * - 21:27
+     - dfb9ac2
+     - ``make top-synth`` beside it (the top's synthesis does not read the
+       tile's views, and its files are the same in every later commit)
    * - 21:31
      - ce02ada
      - ``make signoff``; the tile's stages up to the clock tree were up to date
        (the tile's files are the same in both commits), so it began with the
        tile's global route
-   * - 23:44
+   * - 23:40
      - 3255364
      - ``make signoff`` again. Under ``-j2`` the tile's two sign-off runs had
        taken both job slots and the top waited; they now run one after the
        other. The tile's sign-off runs began anew.
-   * - 23:59
+   * - 23:52
      - aacae73
      - ``make signoff`` again. The top's clock stage stopped in the padding of
        the register groups (``[ERROR RSZ-0086] metersToDbu(-4.1999999893960196e-08)
@@ -38,17 +43,20 @@ Starts
        lower-left corner of its sink cell, which lay on the core's edge. It now
        goes to the cell's centre, kept 1 um inside the core.
 
-Each stage ran once from content that did not change after it ran, so the
-folder holds what one ``make signoff`` at aacae73 gives: make, run again on
-that commit, finds every stage up to date.
+No stage's inputs changed after the stage ran, so every database in the
+folder comes from the flow of commit aacae73. Later commits change only the
+own checks' scripts and the documents.
 
 Changes made for this run (commit ce02ada)
 ------------------------------------------
 
-* Hold into the ranking input registers. In top run 3 flat timing read
-  -2.9 ps on a path from tile 7's ``match`` outputs into
-  ``u_ranking.slice_score``, where the top's flow, through the tile's timing
-  view, had left +0.3 ps. The flow's constraints now give the clock pins of
+* Hold into the ranking input registers. In top run 3 sign-off, which sees
+  the tiles through their timing views, read its worst hold (+0.3 ps at FF)
+  on tile 7's ``match`` outputs into the ranking stage, and flat timing read
+  -2.9 ps on another path of that group (``match_10[9]`` of the tile's third
+  rank unit into ``u_ranking.slice_score[7][22]``). The flat reading lies 3
+  to 7 ps under the view's there, more than the top's hold margin of 4 ps.
+  The flow's constraints now give the clock pins of
   the 336 ranking input registers 14 ps of hold uncertainty instead of 8, so
   that repair leaves 6 ps more on those paths. Sign-off's mode constraints
   are unchanged.
@@ -60,8 +68,9 @@ Changes made for this run (commit ce02ada)
 Tile
 ----
 
-The tile is the same as tile run 3: its flow files have not changed since
-then, and its sign-off figures equal run 3's (``--record`` left the tile's rows
+The tile is the same as tile run 3. Its flow has changed since then only by
+a rewrite of the fix script's shared part, which gives the tile the same
+moves (the same 58 cells to SLVT), and its sign-off figures equal run 3's (``--record`` left the tile's rows
 of runs/signoff.csv as they were).
 
 .. list-table::
@@ -91,18 +100,25 @@ of runs/signoff.csv as they were).
      - 198 s
      -
 
-Sign-off (``make tile-signoff``, four threads, --record):
+Sign-off (``make tile-signoff`` and ``make tile-signoff-shift`` under ``make
+signoff``, four threads each, ``--record``):
 
 .. code-block:: text
 
    SIGNOFF PASS spm_tile-func: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-   setup +3.2 ps (SS), hold +13.8 / +12.0 / +12.6 ps (SS / TT / FF), IR 0.19% at 25.57 mW
+   SIGNOFF PASS spm_tile-shift: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   setup +3.2 ps (SS), hold +13.8 / +12.0 / +12.6 ps (SS / TT / FF) in every mode
+   IR 0.19% at 25.57 mW (functional), 0.04% at 5.30 mW (shift), against 0.3%
 
-``signoff run signoff/spm_tile.toml --release --out build/so_tile_release -j 3``:
+The release bars, run by hand beside the top's flow on three threads
+(``signoff run signoff/spm_tile.toml --release``, ``--out
+build/so_tile_release`` and, with the shift variant's settings,
+``build/so_tile_release_shift``):
 
 .. code-block:: text
 
    SIGNOFF PASS spm_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spm_tile-shift: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Top
 ---

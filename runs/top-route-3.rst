@@ -231,7 +231,9 @@ Own checks on this database:
    core_clk skew 63.0 ps (slow), 50.4 ps (fast); scan_clk0 64.3 ps in shift, 64.7 ps in capture (slow)
    phases at slow +42.3, +19.1, +13.7 ps from nominal; at fast -3.2, -11.2, -7.8 ps
    block hold-buffer area 3.38% of cell area, under 8% (tile 3.23%, top 5.00%)
+   SLVT share of cells: tile 21.1%, top 1.2%, at most 32%
    SCAN PASS: spm_tile, 4 chains; SCAN PASS: spm_top, 38 chains (716 to 749 flops)
+   top's own chains 32 to 37: 724, 735, 717, 739, 738 and 716 flops
    channels: 0 failures; XCHECK PASS
 
 The one flat miss is a tile output into a ranking register that its clock

@@ -17,10 +17,15 @@ in the functional and the shift workload, and `signoff run --release` passes
 for both. Top run 3 on it, with both fix rounds (flow of commit 6779b63),
 passes in both workloads (runs/top-route-3.rst; rows in runs/signoff.csv).
 Two items stay open: flat timing across the hierarchy misses hold by 2.9 ps
-at FF in func on one tile-to-top path (listed in `signoff/pending`), and no
-`make signoff` from a clean checkout has been run yet, nor the top's
-`--release`. **RTL freeze: commit 734daee**, with 100% line and branch
-coverage at both levels.
+at FF in func on one tile-to-top path in top run 3 (listed in
+`signoff/pending`), and the closing `make signoff` from an empty build folder
+has not finished. That run (closing run 1, flow of commit aacae73,
+runs/closing-run-1.rst) has rebuilt and signed off the tile again, with the
+same figures and the release bars passing in both workloads, and has placed
+and globally routed the top with the flat-timing fix in its constraints; its
+top was in detailed routing when this was written. `signoff run --release`
+has not been run at the top. **RTL freeze: commit 734daee**, with 100% line
+and branch coverage at both levels.
 
 ## Targets and results
 
@@ -36,7 +41,7 @@ coverage at both levels.
 | Hold buffers, all modes (own check) | under 8% of cell area | block 3.38% (tiles counted eight times); tile 3.23%, top 5.00% | tile run 3, top run 3 |
 | SLVT share (own check) | at most 32% of cells | tile 21.1%, top 1.2% | tile run 3, top run 3 |
 | Static IR drop at workload power (sign-off) | tile 0.3%, top 2.1% | tile: 0.19% func (25.57 mW), 0.04% shift (5.30 mW); top: VDD 0.92% / VSS 1.00% func (220.1 mW), 0.19% / 0.21% shift (45.6 mW); pictures runs/spm_top_func_ir.png, runs/spm_top_shift_ir.png | tile run 3, top run 3 |
-| Channels between tiles (own check) | at most 10 um | 4.212 um between columns, 4.320 um between rows | top run 3 |
+| Channels between tiles (own check) | at most 10 um | 4.212 um between columns, 4.320 um between rows | closing run 1, `make top-check` on the placed top (the same floorplan as top run 3) |
 | Scan chains (own checks) | one phase group each, lengths within 10% | tile 4 x 749; top 32 x 749 in the tiles and 6 of 716 to 739; shift simulation passes through all 4 tile chains and all 38 top chains (`make scan-checks`) | tile run 3, top run 3 |
 | DRC and LVS, top (sign-off) | clean | DRC passes on 160 of 800 windows (the check's own draw), LVS passes (the kit has no LVS deck; metal traced to pins) | top run 3 |
 | Tile cells, N_WINDOWS = 2 | sign-off ceiling 48,000 | 29,482 after synthesis, 31,109 placed (run 3) | runs/synth-size.rst, runs/tile-route-3.rst |
@@ -86,7 +91,7 @@ redone only when the content of its inputs changes.
 | `make top-place`, `top-cts`, `top-groute`, `top-droute`, `top-eco`, `top-eco-split`, `top-gds`, `top-views` | the top up to that stage, and its hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC); it builds the tile's views first, or takes those of `TILE_BUILD=...` |
 | `make top-signoff`, `make top-signoff-shift` | full sign-off of the top, functional and shift workload |
 | `make own-checks` | flat timing with skew and shift phases, hold-buffer and SLVT shares, channels, IR pictures, scan shift simulation and chain structure at both levels, four-state reset simulation |
-| `make signoff` | all of the above from the sources, both levels (not yet run from a clean checkout: about 5 hours of layout) |
+| `make signoff` | all of the above from the sources, both levels. In closing run 1 the tile took 2.3 hours to its views on an empty build folder, 1.8 of them in detailed routing, and the top's detailed routing and fix stages take several hours more |
 | `make tile-early`, `make top-early`, `make top-early-synth` | early sign-off of the constraints and taps |
 | `make tile-check-floorplan`, `make top-check` | floorplan and scan targets of the placed levels |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
@@ -95,6 +100,6 @@ redone only when the content of its inputs changes.
 
 `make ci` is the test command, and `.ci/run` calls it. It runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow
-through global placement with its checks, the tile's floorplan check, and
-the early sign-off of both levels, and closes with a line of passed and
+through global placement with its checks, the tile's floorplan check,
+the early sign-off of both levels and the four-state reset simulation, and closes with a line of passed and
 failed steps.
