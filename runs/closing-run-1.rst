@@ -53,8 +53,8 @@ Changes made for this run (commit ce02ada)
 * Hold into the ranking input registers. In top run 3 sign-off, which sees
   the tiles through their timing views, read its worst hold (+0.3 ps at FF)
   on tile 7's ``match`` outputs into the ranking stage, and flat timing read
-  -2.9 ps on another path of that group (``match_10[9]`` of the tile's third
-  rank unit into ``u_ranking.slice_score[7][22]``). The flat reading lies 3
+  -2.9 ps on another path of that group (from the tile's register
+  ``g_rank[3].u_rank.match_10[9]`` into ``u_ranking.slice_score[7][22]``). The flat reading lies 3
   to 7 ps under the view's there, more than the top's hold margin of 4 ps.
   The flow's constraints now give the clock pins of
   the 336 ranking input registers 14 ps of hold uncertainty instead of 8, so
