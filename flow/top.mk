@@ -288,7 +288,7 @@ flat_libs = $(foreach vt,$(FLAT_VT),$(addprefix $(TOP_PLATFORM)/lib/NLDM/asap7sc
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 FLAT_RUNS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(CHECK_BUILD)/flat/$(mode)-$(corner).txt))
 
-.PHONY: top-own-checks top-flat top-cells top-channels top-ir-maps
+.PHONY: top-own-checks top-flat top-cells top-channels top-ir-maps top-phase-slack
 top-own-checks: top-flat top-cells top-channels top-ir-maps
 
 # Flat timing, one sta session a mode and corner (about 3 minutes and 4 GB each, so
@@ -394,3 +394,9 @@ top-clean:
 # Any script in a session with the top's settings, e.g. make top-session SCRIPT=...
 top-session:
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) $(SCRIPT)
+
+# Worst shift and capture slack of each phase group, the table of the stagger note
+top-phase-slack:
+	@mkdir -p $(CHECK_BUILD)
+	python3 scripts/phase_slack.py build/so_top_full > $(CHECK_BUILD)/phase_slack.rst
+	@cat $(CHECK_BUILD)/phase_slack.rst

@@ -107,6 +107,13 @@ and none of them is kept.
      - one chain flop's SE on a tie cell, and one SI disconnected
      - ``FAIL: chain 2 has scan_en on every SE pin (1 without ...)``, ``FAIL:
        2247 of 2996 scan flops are on a chain``
+   * - Phase slack table of the stagger note (``make top-phase-slack``,
+       ``scripts/phase_slack.py``)
+     - the tile's own sign-off folder (``build/so_tile_full``), which has no
+       tile pins and so no endpoint in groups 1 to 3, and a folder that does
+       not exist
+     - ``phase_slack: Shift setup (SS): group 1 has no endpoint``, exit 1,
+       and a ``FileNotFoundError`` on ``timing/shift/SS/sta.tsv``, exit 1
 
 Swapping two flops inside one chain was not used as a bad input: a shift
 register behaves the same in any order, so neither scan check can see it.
@@ -123,4 +130,5 @@ made.
 
 Runs: the first five rows at the commit after 5c458ba, the others at commit
 b5ce706 on the routed tile of run 1 and the top's earlier clock-tree
-database, in scratch build folders, at most three threads.
+database, in scratch build folders, at most three threads. The phase slack
+row ran in closing run 1's build folder, beside the run.
