@@ -159,4 +159,22 @@ channels of 4.320 um and gaps of 4.212 um, 898 ports on their edges, and the
 top's six chains at 723, 718, 715, 727, 740 and 746 flops against the tiles'
 749, each in phase group 0.
 
-Detailed routing of the top started at 00:08 on eight threads.
+Detailed routing of the top started at 00:08 on eight threads (21.5 GB). Its
+first pass ended at 12,675 violations after 55 minutes, and the first
+optimization iteration was at 5,455 violations, 80% through, after another
+60 minutes, when this record was last brought up to date (02:07). In top run 3
+the whole detailed route took 86 minutes on six threads of the earlier
+machine.
+
+Open
+----
+
+* The top's detailed routing, both fix rounds on the routed database,
+  finish, stream and views, the top's sign-off in both workloads, the own
+  checks and ``make handoff`` have not run yet. ``make signoff`` at the same
+  commit goes on from the first stage that has no database.
+* The figures of the stagger note, the integration notes and the README
+  still come from tile run 3 and top run 3 until this run ends.
+* On this machine a ``make signoff`` from an empty folder takes longer than
+  one working session (the tile's detailed route took 108 minutes against
+  53 in tile run 3), so this run goes on from its saved stages.

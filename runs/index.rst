@@ -269,3 +269,23 @@ sign-off. Area is the placed cell area without taps and fill.
      - 0
      - 4,446
      - tile-route-3
+   * - closing run 1, tile (``make signoff``, empty build folder)
+     - aacae73
+     - GDS and views; SIGNOFF PASS in both workloads, release bars PASS in both
+     - +3.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,446
+     - closing-run-1
+   * - closing run 1, top
+     - aacae73
+     - global route; detailed routing under way
+     - +10.4
+     - 0
+     - +4.0
+     - 0
+     - 
+     - 3,179
+     - closing-run-1
