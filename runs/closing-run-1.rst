@@ -159,17 +159,49 @@ channels of 4.320 um and gaps of 4.212 um, 898 ports on their edges, and the
 top's six chains at 723, 718, 715, 727, 740 and 746 flops against the tiles'
 749, each in phase group 0.
 
-Detailed routing of the top started at 00:08 on eight threads (21.5 GB). Its
-first pass ended at 12,675 violations after 55 minutes, and the first
-optimization iteration was at 5,455 violations, 80% through, after another
-60 minutes, when this record was last brought up to date (02:07). In top run 3
-the whole detailed route took 86 minutes on six threads of the earlier
-machine.
+Detailed routing of the top started at 00:08 on eight threads and ended with
+no violation after 185 minutes (23.1 GB). Its first pass left 12,675
+violations, and the optimization iterations 3,289, then 205 after the third
+and none after the fifth. In top run 3 it took 86 minutes on six threads of
+the earlier machine.
+
+The fix stage started at 03:18. On the routed parasitics it read, before any
+change, and then after its repair (before its own detailed route):
+
+.. code-block:: text
+
+   worst slack max 6.1
+   worst slack min -4.3
+   eco: upsizing round 0, 88 drivers over the limits, 86 resized
+   eco: 161 drivers resized for slew and capacitance
+   eco: 0 cells moved to SLVT for setup
+   worst slack max 6.1
+   worst slack min 4.1
+   eco: 95 cells added, 344 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed routing (extracted)
+     - Top run 3
+     - Closing run 1
+   * - Setup at SS
+     - -0.6 ps
+     - +6.1 ps
+   * - Hold at FF
+     - -13.4 ps
+     - -4.3 ps
+   * - Pins over the fix stage's 300 ps slew limit
+     - about 125 drivers
+     - 47 pins
+
+The fix stage's detailed route was still running when this record was last
+brought up to date (03:36).
 
 Open
 ----
 
-* The top's detailed routing, both fix rounds on the routed database,
+* The end of the first fix round, the second round, the
   finish, stream and views, the top's sign-off in both workloads, the own
   checks and ``make handoff`` have not run yet. ``make signoff`` at the same
   commit goes on from the first stage that has no database.

@@ -281,11 +281,11 @@ sign-off. Area is the placed cell area without taps and fill.
      - closing-run-1
    * - closing run 1, top
      - aacae73
-     - global route; detailed routing under way
-     - +10.4
+     - detailed route (extracted); fix stage under way
+     - +6.1
+     - 
+     - -4.3
      - 0
-     - +4.0
      - 0
      - 
-     - 3,179
      - closing-run-1
