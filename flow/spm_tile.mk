@@ -58,8 +58,10 @@ export PLACE_DENSITY := 0.70
 export SETUP_MARGIN_PS := 10
 export TNS_END_PERCENT := 100
 
-# Back end: clock tree to views, on a fixed thread count so that runs repeat
-export BACK_END_THREADS := 8
+# Back end: clock tree to views, on a fixed thread count so that runs repeat.
+# Fourteen: under make signoff the tile's back end runs alone on the machine's
+# fifteen cores (detailed routing took 108 minutes on eight in closing run 1)
+export BACK_END_THREADS := 14
 
 # Clock tree
 # The tree's wires are estimated on M5 (19 ohm/um), where the router puts
