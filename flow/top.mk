@@ -183,8 +183,10 @@ $(TOP_BUILD)/groute.odb: $(TOP_STAMPS)/groute
 # Fill and detailed route, by the tile's script
 top-droute: $(TOP_BUILD)/droute.odb
 
-# Detailed routing and the fix stages have a thread count of their own
-TOP_DROUTE_THREADS := 8
+# Detailed routing and the fix stages have a thread count of their own: eleven,
+# beside the tile's sign-off runs on four under make signoff (on eight, the
+# top's detailed route took 185 minutes in closing run 1)
+TOP_DROUTE_THREADS := 11
 
 $(TOP_STAMPS)/droute: $(TOP_BUILD)/groute.odb FORCE
 	@$(call top_hash,$< flow/load.tcl flow/detail_route.tcl,\
