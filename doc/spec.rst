@@ -550,7 +550,7 @@ straps 5.4 um apart and three feed points a strap, the same trial read 1.34%
 and 1.24% in the first row and 2.67% and 2.47% in the second.
 
 A review of the grid solved one rail's M8 and M9 as a sheet on a 0.5 um grid
-with the same inputs. It finds 7.8 to 7.9 mV on M8 and M9 at tiles 2 and 6,
+with the same inputs. It finds 7.8 to 9.2 mV on M8 and M9 at tiles 2 and 6,
 not 5.9, because the solver ties a rail's pins of one tile to one node, and
 about 12 mV in all at the east die edge and near the channel's clock muxes.
 The estimate above is therefore low by up to 4 mV, and the margin against
@@ -559,7 +559,9 @@ from one side, which the end pairs above fix. It read the M7 pairs as lying
 off the tiles' pin middles, but pdngen's offset is the centre line of a
 pair's first strap, so they are centred (the pair at tile 0's middle, 73.71
 um, spans 73.125 to 74.285 um on the floorplan). Sign-off's reading on the
-routed top decides.
+routed top decides. (This section gave 7.8 to 7.9 mV and the design review 7.8
+to 9.2 mV for the same sheet solution; its working was not kept, so the wider
+range stands.)
 
 Sign-off
 ~~~~~~~~
