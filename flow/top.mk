@@ -356,8 +356,8 @@ top-early: $(TOP_BUILD)/place.odb
 top-early-synth: $(TOP_BUILD)/synth/spm_top.v
 	signoff run signoff/spm_top.toml --early $(TOP_BUILD)/synth/spm_top.v --out build/flow_early_top_synth
 
-# Both workloads run side by side under make signoff, six threads each
-TOP_SIGNOFF_THREADS ?= 6
+# Both workloads run side by side under make signoff, seven threads each
+TOP_SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --record
 top-signoff: $(TOP_FINAL)/spm_top.gds
 	signoff run signoff/spm_top.toml -D tile_views=$(TILE_VIEWS) -D tile_gds=$(TILE_GDS) \
