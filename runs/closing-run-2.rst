@@ -1,0 +1,109 @@
+Closing run 2: make signoff from an empty build folder
+======================================================
+
+The machine had been replaced again, so ``build/`` was empty and closing run 1
+could not go on from its saved stages. This run is the closure issue's
+``make signoff`` from committed files, started on the empty folder at
+2026-12-24 04:03 UTC from commit fdd0540. Its stage inputs are those of
+closing run 1 (commit aacae73) except for the thread counts:
+
+* fdd0540: the tile's back end (clock tree to views) on fourteen threads,
+  since under ``make signoff`` it runs alone (eight in closing run 1);
+* dd1b6b6: the top's detailed route and fix stages on eleven threads, beside
+  the tile's sign-off runs on four (eight in closing run 1);
+* 7987c9a: the top's two sign-off runs on seven threads each.
+
+The thread counts of ``make signoff`` were changed before the stages that
+read them had started (its steps each start a new ``make``). No other file
+that a stage reads changed during the run.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (flow's own timing)
+   * - synthesis to placement
+     - 279 s (synthesis 72 s, placement 135 s)
+     -
+   * - clock tree
+     - 80 s
+     -
+   * - global route
+     - 208 s
+     -
+   * - detailed route
+     - 39.9 min (14.6 GB)
+     - 12,056 violations after the first pass, 2,368, 1,793, 42, 5, 5 and 0
+       after the 6th iteration
+   * - fix on the routed database
+     - 73 s
+     - setup -11.3 ps before, 6 paths under the 3 ps margin, 58 cells moved
+       to SLVT; setup +3.2 ps, hold +12.8 ps; no net routed again
+   * - finish, stream, views (one corner a session)
+     - 113 s
+     -
+
+The tile's detailed route on fourteen threads gave the same result as on
+eight in closing run 1: the fix stage made the same moves, and ``--record``
+left every tile row of runs/signoff.csv as it was (wire length 186,554 um,
+setup +3.2 ps, hold +12.0 ps).
+
+Sign-off (``make tile-signoff`` and ``make tile-signoff-shift`` under ``make
+signoff``, four threads each, ``--record``), 04:55 to 05:22:
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_tile-func: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS spm_tile-shift: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The release bars, run by hand after them on four threads beside the top's
+detailed route (``signoff run signoff/spm_tile.toml --release --out
+build/so_tile_release`` and, with the shift workload's settings of ``make
+tile-signoff-shift``, ``--out build/so_tile_release_shift``), 05:22 to 05:51:
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spm_tile-shift: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (flow's own timing)
+   * - synthesis
+     - 17 s
+     - 2,255.2 um2 of cells (2,252.8 in closing run 1)
+   * - floorplan, placement
+     - 18 s, 104 s
+     - 16,258 cells, 2,739.6 um2, 4,369 flops, 1,989 buffers; setup +13.6 ps at SS
+   * - clock tree
+     - 257 s
+     - core_clk skew 67.2 ps at SS after the padding; 1,244 hold buffers
+       (4.04%)
+   * - global route
+     - 329 s
+     - overflow 0; setup +10.5 ps, hold +4.1 ps; core_clk skew 77.9 ps at SS,
+       76.9 ps at FF; 19,504 cells, 3,162.8 um2, hold buffers 1,365 (4.40%),
+       SLVT 0.8% of cells
+
+The top's synthesis gave 2.4 um2 more than in closing run 1 from the same
+files, so its later stages differ from closing run 1 from there on. Seven
+more runs of ``make top-synth`` into scratch folders during this run gave
+2,251.5 to 2,262.0 um2, every netlist different, also with
+``YOSYS_MAX_THREADS=1`` and with address randomization off (``setarch -R``).
+Dumps of the design showed it the same up to the top script's ``splitnets``,
+which runs before ``synth -run fine:check``. With ``splitnets`` after that
+step, as in the tile's script, three runs gave the same netlist (2,266.6
+um2). That change was not made, since it changes the top's synthesis in the
+middle of this run; until it is, a rebuild of the top does not repeat this
+run's netlist. The tile's synthesis repeats (its figures equal closing run
+1's).
