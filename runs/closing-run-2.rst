@@ -107,3 +107,49 @@ um2). That change was not made, since it changes the top's synthesis in the
 middle of this run; until it is, a rebuild of the top does not repeat this
 run's netlist. The tile's synthesis repeats (its figures equal closing run
 1's).
+
+Detailed routing of the top started at 05:13 on eleven threads and ended with
+no violation after 104 minutes (26.4 GB): 13,339 violations after the first
+pass, then 3,664, 3,027, 351, 11, 1, 1 and 0 after the 7th iteration (185
+minutes on eight threads in closing run 1).
+
+The fix stage (``eco``) started at 06:57. On the routed parasitics it read,
+before any change, and then after its repair (before its own detailed
+route):
+
+.. code-block:: text
+
+   worst slack max 34.0
+   worst slack min -19.6
+   eco: upsizing round 0, 118 drivers over the limits, 113 resized
+   ...
+   eco: 213 drivers resized for slew and capacitance
+   eco: 0 cells moved to SLVT for setup
+   worst slack max 34.0
+   worst slack min 4.0
+   eco: 116 cells added, 435 nets to route again
+
+Its repair added 33 buffers for slew and 83 hold buffers. Its detailed route
+began at 6,039 violations and ended with none; on the new extraction it read
+setup +35.0 ps and hold +4.0 ps, with 59 pins still over its 300 ps slew
+limit. The stage took 82 minutes (25.8 GB).
+
+The split round (``eco_split``) started at 08:19 and placed a buffer by the
+far loads of 11 nets, and one more hold buffer (12 cells, 24 nets to route
+again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed routing (extracted)
+     - Closing run 1
+     - Closing run 2
+   * - Setup at SS
+     - +6.1 ps
+     - +34.0 ps
+   * - Hold at FF
+     - -4.3 ps
+     - -19.6 ps
+   * - After the first fix round
+     - not reached
+     - setup +35.0 ps, hold +4.0 ps
