@@ -27,17 +27,20 @@ Verdicts
      - SIGNOFF PASS, 28 checks
    * - spm_top
      - functional
-     - not run yet
-     - not run yet
+     - ``slack`` fails: hold -2.1 ps at FF in func on four port paths
+       (run in progress when written)
+     - not run
    * - spm_top
      - shift
-     - not run yet
-     - not run yet
+     - the same ``slack`` miss (run in progress when written)
+     - not run
 
 Own checks
 ----------
 
-Not run yet on this run's top.
+Flat timing passes in func and shift at both corners and in capture at SS
+(``make top-flat`` beside the sign-off runs); the rest has not run yet on
+this run's top.
 
 Open items
 ----------

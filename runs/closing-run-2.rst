@@ -153,3 +153,44 @@ again).
    * - After the first fix round
      - not reached
      - setup +35.0 ps, hold +4.0 ps
+
+The split round's detailed route began at 2,886 violations and ended with
+none. The stage took 69 minutes (25.0 GB) and read setup +34.6 ps and hold
++2.9 ps on its extraction, with 40 pins still over its 300 ps slew limit.
+Finish, stream and the top's views (one corner a session) took 199 s. At
+the final database the flow reads core_clk skew 81.7 ps at SS and 64.1 ps at
+FF, and scan_clk0 98.1 ps at SS.
+
+Sign-off of the top (``make top-signoff`` and ``make top-signoff-shift``,
+seven threads each, side by side, ``--record``) started at 09:25. Both runs
+fail ``slack`` on hold in func at FF, on port paths into the crossbar's
+input registers:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed
+         fail hold/func/FF: -0.002077 ns (at least 0), seg_data[165] to u_crossbar.g_slot_in[5].word[5]_reg/D; 4 of 11486 endpoints miss, by 0.003813 ns in all
+
+The port's hold budget is taken from the register at the mean clock
+arrival, which in sign-off's run is ``u_ranking.g_best[5].data[11]_reg``
+(324.6 ps at FF), with a minimum input delay of 0. The crossbar register
+is clocked at 363.0 ps, 38.4 ps later, behind two clock-padding buffers of
+its gated branch, and the path through the input buffer takes 46.7 ps, so
+8 ps of uncertainty and 2.4 ps of hold time leave -2.1 ps. The flow's own
+timing of the final database read +2.9 ps of hold, so it does not see this
+path as sign-off does (not yet traced: the flow's choice of reference
+register is the first candidate).
+
+Flat timing (``make -j1 top-flat``, one extra thread beside the sign-off
+runs), both netlists and SPEFs:
+
+.. code-block:: text
+
+   func slow setup WNS 5.0 ps, hold WNS 18.2 ps     FLAT PASS
+   func fast setup WNS 188.3 ps, hold WNS 1.7 ps    FLAT PASS
+   shift slow setup WNS 265.6 ps, hold WNS 19.5 ps  FLAT PASS
+   shift fast hold WNS 2.1 ps                       FLAT PASS
+   capture slow hold WNS 19.3 ps                    FLAT PASS
+
+The func hold miss of top run 3 (-2.9 ps into the ranking stage) is gone:
+the 14 ps hold uncertainty on the ranking input registers works as meant.

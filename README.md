@@ -11,20 +11,19 @@ shift phases and clock gating.
 
 ![Routed top: eight tiles in two rows, upper row mirrored](runs/spm_top_route.png)
 
-**Status: both levels give SIGNOFF PASS in both workloads; the design is
-not yet signed off as a whole.** Tile run 3 (flow of commit 8d8446a) passes
-in the functional and the shift workload, and `signoff run --release` passes
-for both. Top run 3 on it, with both fix rounds (flow of commit 6779b63),
-passes in both workloads (runs/top-route-3.rst; rows in runs/signoff.csv).
-Two items stay open: flat timing across the hierarchy misses hold by 2.9 ps
-at FF in func on one tile-to-top path in top run 3 (listed in
-`signoff/pending`), and the closing `make signoff` from an empty build folder
-has not finished. That run (closing run 1, flow of commit aacae73,
-runs/closing-run-1.rst) has rebuilt and signed off the tile again, with the
-same figures and the release bars passing in both workloads, and has placed
-and globally routed the top with the flat-timing fix in its constraints; its
-top was in detailed routing when this was written. `signoff run --release`
-has not been run at the top. **RTL freeze: commit 734daee**, with 100% line
+**Status: the tile is signed off; the top is not.** Closing run 2 (`make
+signoff` from an empty build folder, runs/closing-run-2.rst; stage inputs
+from the flow of commit aacae73 with the thread counts of commits fdd0540
+to 7987c9a) gave the tile SIGNOFF PASS in the functional and the shift
+workload, with the same figures as tile run 3, and `signoff run --release`
+passes at the tile in both. Its top reached GDS, and its sign-off misses
+hold at FF in func by 2.1 ps on four port paths into the crossbar
+(`signoff/pending`); flat timing, which failed in top run 3, passes five of
+its six runs there and the sixth was running when this was written. The
+signed-off top is still top run 3 (flow of commit 6779b63, SIGNOFF PASS in
+both workloads, runs/top-route-3.rst), whose flat timing misses hold by 2.9
+ps. `signoff run --release` has not been run at the top. Release 1.0
+(doc/release.rst) is not out. **RTL freeze: commit 734daee**, with 100% line
 and branch coverage at both levels.
 
 ## Targets and results
@@ -91,7 +90,7 @@ redone only when the content of its inputs changes.
 | `make top-place`, `top-cts`, `top-groute`, `top-droute`, `top-eco`, `top-eco-split`, `top-gds`, `top-views` | the top up to that stage, and its hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC); it builds the tile's views first, or takes those of `TILE_BUILD=...` |
 | `make top-signoff`, `make top-signoff-shift` | full sign-off of the top, functional and shift workload |
 | `make own-checks` | flat timing with skew and shift phases, hold-buffer and SLVT shares, channels, IR pictures, scan shift simulation and chain structure at both levels, four-state reset simulation |
-| `make signoff` | all of the above from the sources, both levels. In closing run 1 the tile took 2.3 hours to its views on an empty build folder, 1.8 of them in detailed routing, and the top's detailed routing and fix stages take several hours more |
+| `make signoff` | all of the above from the sources, both levels. In closing run 2 (15 cores) the tile took 52 minutes to its views, and the top 4.4 hours more to its views: detailed routing 104 minutes and the two fix stages 82 and 69 minutes, each with a detailed route of its own |
 | `make tile-early`, `make top-early`, `make top-early-synth` | early sign-off of the constraints and taps |
 | `make tile-check-floorplan`, `make top-check` | floorplan and scan targets of the placed levels |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
