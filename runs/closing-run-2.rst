@@ -191,6 +191,39 @@ runs), both netlists and SPEFs:
    shift slow setup WNS 265.6 ps, hold WNS 19.5 ps  FLAT PASS
    shift fast hold WNS 2.1 ps                       FLAT PASS
    capture slow hold WNS 19.3 ps                    FLAT PASS
+   capture fast setup WNS 584.6 ps, hold WNS 2.1 ps FLAT PASS
+   FLAT PASS: three modes at both corners
 
 The func hold miss of top run 3 (-2.9 ps into the ranking stage) is gone:
 the 14 ps hold uncertainty on the ranking input registers works as meant.
+
+Flat timing's skew and phases: core_clk 81.7 ps at SS and 61.9 ps at FF
+over 28,248 registers; scan_clk0 81.7 ps in shift and 61.9 ps in capture at
+FF; the shift phases of the tiles at +40.7, +35.9 and +40.4 ps from nominal
+at SS. The row ``flat_timing`` is taken out of signoff/pending.
+
+``make top-cells`` and ``make top-channels`` in the same command: tile hold
+buffers 3.23% and SLVT 21.1% (as tile run 3); top 19,632 cells, 3,178.3 um2,
+hold buffers 1,449 (4.65%), SLVT 1.0%; the block's hold-buffer area 3.35%
+of its cell area, against 8%; channel checks 0 failures. ``make
+tile-scan-chains tile-scan-shift`` (by hand, beside the top's fix stage):
+4 chains of 749, 0 failures, SCAN PASS.
+
+Why the flow did not see the port hold miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``at_mean_arrival`` picks its reference register when the constraints are
+read. The flow's fix stages and finish read the constraints before the
+routed parasitics, so the reference comes from arrivals without wires. A
+probe session on the final database (``make top-session``, one thread)
+read the same constraints in both orders:
+
+.. code-block:: text
+
+   constraints, then parasitics: reference u_ranking.half_score[1]...,  seg_data[165] hold +15.1 ps, worst hold +2.9 ps
+   parasitics, then constraints: reference u_ranking.g_best[4]...,      seg_data[165] hold -1.8 ps,  worst hold -1.8 ps
+
+Sign-off, which reads them after the parasitics, took
+``u_ranking.g_best[5].data[11]_reg`` and read -2.1 ps. The fix is at the
+cause: the fix stages and finish read the parasitics first, so that their
+repair sees the budgets that sign-off sees.
