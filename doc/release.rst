@@ -38,9 +38,10 @@ Verdicts
 Own checks
 ----------
 
-Flat timing passes in func and shift at both corners and in capture at SS
-(``make top-flat`` beside the sign-off runs); the rest has not run yet on
-this run's top.
+Flat timing passes in all three modes at both corners (``make top-flat``
+beside the sign-off runs), and the cell and channel checks pass; the scan
+checks of the top and the reset simulation had not run on this run's top
+when this was written.
 
 Open items
 ----------

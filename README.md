@@ -18,8 +18,8 @@ to 7987c9a) gave the tile SIGNOFF PASS in the functional and the shift
 workload, with the same figures as tile run 3, and `signoff run --release`
 passes at the tile in both. Its top reached GDS, and its sign-off misses
 hold at FF in func by 2.1 ps on four port paths into the crossbar
-(`signoff/pending`); flat timing, which failed in top run 3, passes five of
-its six runs there and the sixth was running when this was written. The
+(`signoff/pending`); flat timing, which failed in top run 3, passes there
+in all three modes at both corners. The
 signed-off top is still top run 3 (flow of commit 6779b63, SIGNOFF PASS in
 both workloads, runs/top-route-3.rst), whose flat timing misses hold by 2.9
 ps. `signoff run --release` has not been run at the top. Release 1.0
@@ -34,7 +34,7 @@ and branch coverage at both levels.
 | Throughput | at least 24 sectors per 25 ns crossing | 26.57 | as above |
 | Setup and hold, routed tile (sign-off, three modes, SS/TT/FF) | no negative slack | setup +3.2 ps (func, SS); hold +12.0 ps (TT), +12.6 ps (FF); SIGNOFF PASS in both workloads | tile run 3, runs/tile-route-3.rst |
 | Setup and hold, routed top (sign-off, tile views, three modes, SS/TT/FF) | no negative slack | setup +22.0 ps (SS), hold +0.3 ps (FF), every mode; SIGNOFF PASS in both workloads | top run 3, runs/top-route-3.rst |
-| Flat timing across the hierarchy (own check, both netlists) | no negative slack | setup +5.0 ps (func, SS), hold -2.9 ps (func, FF: u_tile7 match to u_ranking.slice_score[7][22]); shift and capture pass (hold +4.2 / +3.3 ps at FF) | top run 3 |
+| Flat timing across the hierarchy (own check, both netlists) | no negative slack | setup +5.0 ps (func, SS), hold +1.7 ps (func, FF), shift and capture pass (hold +2.1 ps at FF); FLAT PASS in all six runs. Top run 3: hold -2.9 ps (func, FF) | closing run 2 (top not signed off, see status); top run 3 |
 | Skew in each clock domain through the hierarchy (own check) | at most 100 ps | core_clk 63.0 ps (SS), 50.4 ps (FF); scan_clk0 64.3 ps in shift, 64.7 ps in capture (SS) | top run 3 |
 | Shift phase offsets at the tiles (own check) | within 100 ps of nominal | +42.3, +19.1, +13.7 ps at SS; -3.2, -11.2, -7.8 ps at FF | top run 3 |
 | Hold buffers, all modes (own check) | under 8% of cell area | block 3.38% (tiles counted eight times); tile 3.23%, top 5.00% | tile run 3, top run 3 |
