@@ -5,15 +5,20 @@ source flow/load.tcl
 set_thread_count $::env(BACK_END_THREADS)
 read_db $::env(OUT)/droute.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
-# Parasitics of the routed wires, from the routing session
+# Parasitics of the routed wires, from the routing session, then the constraints.
+# The constraints are read after the routed parasitics: at_mean_arrival picks
+# the port budgets' reference register when the constraints are read, and
+# sign-off picks it with the parasitics loaded. Read before them, the budgets
+# came from another register, and a port hold miss of 2.1 ps at sign-off
+# read +15.1 ps here (closing run 2).
 read_spef -corner slow $::env(OUT)/droute.spef
 read_spef -corner fast $::env(OUT)/droute.spef
+read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt

@@ -4,14 +4,19 @@ source flow/load.tcl
 set_thread_count $::env(BACK_END_THREADS)
 read_db $::env(OUT)/eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
+# The constraints are read after the routed parasitics: at_mean_arrival picks
+# the port budgets' reference register when the constraints are read, and
+# sign-off picks it with the parasitics loaded. Read before them, the budgets
+# came from another register, and a port hold miss of 2.1 ps at sign-off
+# read +15.1 ps here (closing run 2).
 read_spef -corner slow $::env(OUT)/eco.spef
 read_spef -corner fast $::env(OUT)/eco.spef
+read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set_max_transition $::env(ECO_MAX_TRANSITION_PS) [current_design]

@@ -27,9 +27,14 @@ write_spef $final/spm_top.spef
 
 # Each corner reads the parasitics itself; read once, the fast corner's hold was off
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 read_spef -corner slow $final/spm_top.spef
 read_spef -corner fast $final/spm_top.spef
+# The constraints are read after the routed parasitics: at_mean_arrival picks
+# the port budgets' reference register when the constraints are read, and
+# sign-off picks it with the parasitics loaded. Read before them, the budgets
+# came from another register, and a port hold miss of 2.1 ps at sign-off
+# read +15.1 ps here (closing run 2).
+read_sdc $::env(TOP_SDC)
 
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $build/reports/final_setup_paths.txt
