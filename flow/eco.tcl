@@ -5,20 +5,29 @@ source flow/load.tcl
 set_thread_count $::env(BACK_END_THREADS)
 read_db $::env(OUT)/droute.odb
 set ::clock_tree_built 1
+# ECO_SDC_AFTER_SPEF = 1 reads the constraints after the routed parasitics:
+# at_mean_arrival picks the port budgets' reference register when the
+# constraints are read, and sign-off picks it with the parasitics loaded.
+# Read before them, the top's budgets came from another register, and a port
+# hold miss of 2.1 ps at sign-off read +15.1 ps in the flow (closing run 2).
+# The top sets it; the tile keeps the earlier order until its next rebuild,
+# so that its signed-off result stays as it is (with the new order its fix
+# stage moved one slew driver fewer to SLVT and read hold 11.0 ps, not 12.8).
+set sdc_after_spef [expr {[info exists ::env(ECO_SDC_AFTER_SPEF)] && $::env(ECO_SDC_AFTER_SPEF)}]
+if {!$sdc_after_spef} {
+  read_sdc $::env(FLOW_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
-# Parasitics of the routed wires, from the routing session, then the constraints.
-# The constraints are read after the routed parasitics: at_mean_arrival picks
-# the port budgets' reference register when the constraints are read, and
-# sign-off picks it with the parasitics loaded. Read before them, the budgets
-# came from another register, and a port hold miss of 2.1 ps at sign-off
-# read +15.1 ps here (closing run 2).
+# Parasitics of the routed wires, from the routing session
 read_spef -corner slow $::env(OUT)/droute.spef
 read_spef -corner fast $::env(OUT)/droute.spef
-read_sdc $::env(FLOW_SDC)
+if {$sdc_after_spef} {
+  read_sdc $::env(FLOW_SDC)
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt

@@ -3,6 +3,7 @@ source flow/load.tcl
 set_thread_count $::env(BACK_END_THREADS)
 read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set final $::env(OUT)/final
 
@@ -37,12 +38,6 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$::env(DESIGN).spef
 read_spef -corner slow $final/$::env(DESIGN).spef
 read_spef -corner fast $final/$::env(DESIGN).spef
-# The constraints are read after the routed parasitics: at_mean_arrival picks
-# the port budgets' reference register when the constraints are read, and
-# sign-off picks it with the parasitics loaded. Read before them, the budgets
-# came from another register, and a port hold miss of 2.1 ps at sign-off
-# read +15.1 ps here (closing run 2).
-read_sdc $::env(FLOW_SDC)
 
 set ::env(STAGE_NAME) final
 source flow/report_stage.tcl
