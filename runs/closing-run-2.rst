@@ -227,3 +227,83 @@ Sign-off, which reads them after the parasitics, took
 ``u_ranking.g_best[5].data[11]_reg`` and read -2.1 ps. The fix is at the
 cause: the fix stages and finish read the parasitics first, so that their
 repair sees the budgets that sign-off sees.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` ended at 10:04 with exit status 1, for the top's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_tile-func: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS spm_tile-shift: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL spm_top-func (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL spm_top-shift (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's slack by mode and corner (sign-off, ps, setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - +34.6 / +2.8
+     - +146.4 / +2.6
+     - +191.8 / -2.1
+   * - shift
+     - +279.4 / +19.5
+     - +536.0 / +8.4
+     - +643.9 / +2.9
+   * - capture
+     - +279.4 / +19.5
+     - +524.9 / +8.4
+     - +615.7 / +2.9
+
+IR drop at the typical corner: 1.00% (7.0 mV) at 220.3 mW in the
+functional workload and 0.21% (1.5 mV) at 45.6 mW in shift, against 2.1%.
+DRC has no violation. ``--record`` wrote the top's rows of runs/signoff.csv
+from this run.
+
+The own checks under ``make signoff`` (step 4): flat timing passes in all
+six runs (as above), the cell and channel checks pass, the scan structure
+check has 0 failures at both levels, the shift simulation passes through all
+4 tile chains and all 38 top chains (SCAN PASS), the four-state reset
+simulation passes (XCHECK PASS), and ``make top-ir-maps`` drew the four IR
+pictures.
+
+The top's ``signoff run --release`` in both workloads (``--out
+build/so_top_release`` and ``build/so_top_release_shift``, seven threads
+each) was started after ``make signoff`` ended and stopped at 10:25, before
+a verdict, so that the fix stage could run again: with the slack miss open
+it could not pass.
+
+The fix, and the run from it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 37893a8 made the fix stages and both finish scripts read the routed
+parasitics before the constraints. A rebuild of the tile's fix stage to its
+views in a clone of the repository (tile database copied from this run)
+then gave another tile: its fix stage moved one slew driver to SLVT instead
+of two and read hold +11.0 ps instead of +12.8, and its views changed, so
+the whole top would have had to be built again. Commit 86ff692 therefore
+keeps the earlier order for the tile: ``flow/eco.tcl`` reads the
+parasitics first only with ``ECO_SDC_AFTER_SPEF=1``, which the top's fix
+stage sets, and the tile's finish script is as before. In the clone, the
+tile's fix stage, finish and views then came out byte for byte the same as
+this run's (the SPEF and GDS differ only in bytes that were not traced; the
+views, the netlist and the databases are the same). The top's split stage
+and finish read the parasitics first in any case.
+
+A probe of the fix stage's repair on this run's routed top, with the
+parasitics read first (``make top-session``, two threads, stopped before
+its routing), made the same repair as the fix stage had (213 drivers
+resized, hold +4.0 ps) and read +32.4 ps on the ``seg_data[165]`` path
+then. The miss arises after the first fix round, so it is the split
+stage's hold repair, now with sign-off's reference register, that must
+take it; this has not yet been seen in a run.
+
+``make top-eco`` at commit 86ff692 started at 10:27 on this run's routed
+top (the tile's fix stage ran again in 74 s, with the same database).
