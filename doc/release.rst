@@ -27,24 +27,29 @@ Verdicts
      - SIGNOFF PASS, 28 checks
    * - spm_top
      - functional
-     - ``slack`` fails: hold -2.1 ps at FF in func on four port paths
-       (run in progress when written)
-     - not run
+     - SIGNOFF FAIL: ``slack``, hold -2.1 ps at FF in func on four port
+       paths; 28 checks pass
+     - started, stopped before a verdict
    * - spm_top
      - shift
-     - the same ``slack`` miss (run in progress when written)
-     - not run
+     - SIGNOFF FAIL: the same ``slack`` miss; 28 checks pass
+     - started, stopped before a verdict
 
 Own checks
 ----------
 
-Flat timing passes in all three modes at both corners (``make top-flat``
-beside the sign-off runs), and the cell and channel checks pass; the scan
-checks of the top and the reset simulation had not run on this run's top
-when this was written.
+Every own check passes on this run: flat timing in all three modes at both
+corners, the hold-buffer and SLVT shares, the channels, the scan structure
+and the shift simulation of every chain at both levels, and the four-state
+reset simulation.
 
 Open items
 ----------
+
+* The top's hold miss at FF in func (-2.1 ps, four ``seg_data`` port paths
+  into the crossbar), in signoff/pending. Its cause and the flow's fix are
+  in runs/closing-run-2.rst; the top's fix stages must run again, and
+  release 1.0 waits for that run.
 
 * The top's synthesis does not repeat: the same files give netlists a few
   um2 apart from run to run (runs/closing-run-2.rst). A rebuild therefore

@@ -289,3 +289,23 @@ sign-off. Area is the placed cell area without taps and fill.
      - 0
      - 
      - closing-run-1
+   * - closing run 2, tile (``make signoff``, empty build folder)
+     - aacae73, threads of fdd0540
+     - GDS and views; SIGNOFF PASS in both workloads, release bars PASS in both
+     - +3.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,446
+     - closing-run-2
+   * - closing run 2, top
+     - aacae73, threads of 7987c9a
+     - GDS and views; SIGNOFF FAIL in both workloads on hold (sign-off), flat timing and own checks pass
+     - +34.6
+     - 0
+     - -2.1
+     - 0
+     - 0
+     - 3,178
+     - closing-run-2

@@ -16,13 +16,17 @@ signoff` from an empty build folder, runs/closing-run-2.rst; stage inputs
 from the flow of commit aacae73 with the thread counts of commits fdd0540
 to 7987c9a) gave the tile SIGNOFF PASS in the functional and the shift
 workload, with the same figures as tile run 3, and `signoff run --release`
-passes at the tile in both. Its top reached GDS, and its sign-off misses
-hold at FF in func by 2.1 ps on four port paths into the crossbar
-(`signoff/pending`); flat timing, which failed in top run 3, passes there
-in all three modes at both corners. The
-signed-off top is still top run 3 (flow of commit 6779b63, SIGNOFF PASS in
-both workloads, runs/top-route-3.rst), whose flat timing misses hold by 2.9
-ps. `signoff run --release` has not been run at the top. Release 1.0
+passes at the tile in both. Its top gives SIGNOFF FAIL in both workloads on
+one check: hold at FF in func misses by 2.1 ps on four port paths into the
+crossbar (`signoff/pending`); the other 28 checks pass. Flat timing, which
+failed in top run 3, passes in all three modes at both corners, and every
+own check passes. The cause of the miss is found (the flow read its
+constraints before the routed parasitics, so its port budgets came from
+another reference register than sign-off's); the fix is in the flow from
+commit 86ff692, and the top's fix stages have to run again. The last
+signed-off top is top run 3 (flow of commit 6779b63, SIGNOFF PASS in both
+workloads, runs/top-route-3.rst), whose flat timing misses hold by 2.9 ps.
+`signoff run --release` has not given a verdict at the top. Release 1.0
 (doc/release.rst) is not out. **RTL freeze: commit 734daee**, with 100% line
 and branch coverage at both levels.
 
