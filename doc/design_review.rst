@@ -378,3 +378,29 @@ The "Status" column says whether the covering test or run has been done.
        in the windows that it draws (160 of 800 in top run 3).
      - Sign-off DRC of the top.
      - fixed; the sign-off DRC of top run 3 passes on its 160 windows
+   * - 33
+     - The port budgets come from ``at_mean_arrival``, which picks its
+       reference register when the constraints are read. The flow's fix
+       stages and finish read them before the routed parasitics, sign-off
+       after, so the two take different registers: in closing run 2 the flow
+       read +2.9 ps of hold on the final top and sign-off -2.1 ps on four
+       ``seg_data`` port paths into the crossbar.
+     - serious
+     - The top's fix stages and finish read the parasitics first (commits
+       37893a8, 86ff692). The tile keeps the earlier order until its next
+       rebuild, since the new order gives another tile.
+     - Sign-off hold of the top at FF in func.
+     - open: the top's fix stages run again from closing run 2's routed
+       database
+   * - 34
+     - The top's synthesis does not repeat: the same files gave netlists of
+       2,251.5 to 2,262.0 um2 in seven runs, also with one thread and without
+       address randomization. The design is the same up to ``splitnets``,
+       which the top's script runs before the fine step of ``synth``.
+     - moderate
+     - None yet. With ``splitnets`` after the fine step, as in the tile's
+       script, three runs gave the same netlist; that change waits, since it
+       changes the top's synthesis.
+     - Three runs of ``make top-synth`` into scratch folders give the same
+       netlist.
+     - open
