@@ -307,3 +307,8 @@ take it; this has not yet been seen in a run.
 
 ``make top-eco`` at commit 86ff692 started at 10:27 on this run's routed
 top (the tile's fix stage ran again in 74 s, with the same database).
+It ended at 11:48 after 81 minutes with no routing violation. It made the
+same repair as in the run's first fix round (213 drivers resized, hold +4.0
+ps before its route) and read setup +35.1 ps and hold +4.0 ps on its
+extraction. The split stage, finish, views and sign-off have not run on it
+yet.
