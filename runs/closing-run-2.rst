@@ -299,16 +299,24 @@ and finish read the parasitics first in any case.
 
 A probe of the fix stage's repair on this run's routed top, with the
 parasitics read first (``make top-session``, two threads, stopped before
-its routing), made the same repair as the fix stage had (213 drivers
-resized, hold +4.0 ps) and read +32.4 ps on the ``seg_data[165]`` path
-then. The miss arises after the first fix round, so it is the split
-stage's hold repair, now with sign-off's reference register, that must
-take it; this has not yet been seen in a run.
+its routing), found 105 hold endpoints instead of 93 and inserted 95 hold
+buffers instead of 83; after its repair it read +32.4 ps on the
+``seg_data[165]`` path. (An earlier version of this record read the probe's
+equal worst slacks as the same repair; the counts of its log show
+otherwise.)
 
 ``make top-eco`` at commit 86ff692 started at 10:27 on this run's routed
 top (the tile's fix stage ran again in 74 s, with the same database).
-It ended at 11:48 after 81 minutes with no routing violation. It made the
-same repair as in the run's first fix round (213 drivers resized, hold +4.0
-ps before its route) and read setup +35.1 ps and hold +4.0 ps on its
-extraction. The split stage, finish, views and sign-off have not run on it
-yet.
+It ended at 11:48 after 81 minutes with no routing violation. Its repair
+resized the same 213 drivers, found 105 hold endpoints and inserted 95 hold
+buffers (128 cells added, 459 nets routed again), and it read setup +35.1
+ps and hold +4.0 ps on its extraction. A probe of its database with the
+parasitics first (``make top-session``, one thread) takes the same
+reference register as sign-off's run on the final top of this run
+(``u_ranking.g_best[4]...``) and reads the ``seg_data`` port paths into the
+crossbar at +4.8 ps and more: ``seg_data[165]`` now passes a hold buffer
+(``hold7232``) ahead of its input buffer and reads +35.3 ps.
+
+``make signoff`` started again at 14:15 from this database (the split
+stage, finish, views, the tile's and the top's sign-off and the own
+checks); the split stage read hold +4.1 ps after its repair.
