@@ -320,3 +320,129 @@ crossbar at +4.8 ps and more: ``seg_data[165]`` now passes a hold buffer
 ``make signoff`` started again at 14:15 from this database (the split
 stage, finish, views, the tile's and the top's sign-off and the own
 checks); the split stage read hold +4.1 ps after its repair.
+The environment was restarted at about 15:00, while the split stage was
+routing, and every run stopped. ``make signoff`` was started again at 15:32
+(log kept outside the repository) on the saved stages: the tile's stages
+were up to date, the top's fix stage (``eco.odb`` of 11:48) too, and the
+split stage was the first without a database.
+
+The resumed run
+~~~~~~~~~~~~~~~
+
+The tile's sign-off runs (four threads each, one after the other, beside
+the top's split stage) gave SIGNOFF PASS again in both workloads, with the
+same figures.
+
+The split stage read setup +35.1 ps and hold +4.1 ps after its repair,
+placed a buffer by the far loads of 11 nets and added one hold buffer (12
+cells, 24 nets to route again). Its detailed route began at 2,870
+violations and ended with none after the 4th iteration (2,217, 2,206, 19,
+0); the stage took 75 minutes (25.6 GB) and read, on its extraction with
+the parasitics read first, setup +34.6 ps and hold +2.8 ps. Finish, stream
+and the three views took 201 s. The flow's final report:
+
+.. code-block:: text
+
+   setup at slow: WNS 34.6 ps, TNS 0.0 ps
+   hold at fast: WNS 2.8 ps, TNS 0.0 ps
+   cells 19644 (tiles, taps and fill aside), clock tree cells 1737, cell area 3179.5 um2
+   hold buffers 1461, 149.1 um2, 4.69% of cell area
+   threshold voltage: LVT 19455, SLVT 189 (1.0% of cells)
+   core_clk  at slow: insertion 530.8 to 613.0 ps, skew 82.2 ps
+   scan_clk0 at slow: insertion 660.8 to 758.9 ps, skew 98.1 ps
+
+Sign-off of the top (``make top-signoff`` and ``make top-signoff-shift``,
+seven threads each, ``--record``), 16:50 to 17:33. Every check passes
+except ``slack``, and ``slack`` fails only on the pending row, since
+nothing fails under it any more:
+
+.. code-block:: text
+
+   FAIL  slack        45 of 46 items passed, 198 s
+         fail pending/hold/func/FF: nothing fails under the pending row spm_top:slack:hold/func/FF: remove the row
+   SIGNOFF FAIL spm_top-func (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL spm_top-shift (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's slack by mode and corner (sign-off, ps, setup / hold), the same
+in both workloads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - +34.6 / +17.2
+     - +145.3 / +8.3
+     - +191.8 / +2.8
+   * - shift
+     - +281.4 / +19.4
+     - +536.0 / +8.3
+     - +641.0 / +2.8
+   * - capture
+     - +281.4 / +19.4
+     - +524.7 / +8.3
+     - +615.5 / +2.8
+
+The worst hold at FF, in every mode, is a scan path inside the
+configuration registers (``u_config_regs.g_slice[2].g_window[0].value[5]_reg``
+to ``g_slice[6].g_window[0].value[6]_reg/SI``, +2.8 ps). The ``seg_data``
+port paths into the crossbar now read +17.2 ps at SS and pass at FF; the
+worst setup is ``outer_drops[0]_reg`` to
+``u_config_regs.outer_count[2]_reg`` (+34.6 ps at SS). IR drop at the
+typical corner: VDD 0.92% (6.44 mV) and VSS 1.00% (7.00 mV) at 220.3 mW in
+the functional workload, VDD 0.20% (1.38 mV) and VSS 0.21% (1.46 mV) at
+45.6 mW in shift, against 2.1%. DRC: no violation on the deck's 160 of 800
+windows; the GDS holds every wire, via, pin and cell of the database.
+``--record`` wrote the top's rows of runs/signoff.csv from this run.
+
+The own checks under ``make signoff`` (step 4) all pass:
+
+.. code-block:: text
+
+   spm_top: 19644 cells, 3179.5 um2; hold buffers 1461 (149.1 um2), 4.69% of its cell area
+   levels: spm_top 4.69%, spm_tile 3.23% (8 instances)
+   pass: block hold-buffer area 3.35% of cell area, under 8%
+   pass: spm_top SLVT 1.0% of cells, at most 32%
+   channel checks: 0 failures
+   func slow setup WNS      5.0 ps       func fast hold  WNS      2.8 ps
+   shift slow setup WNS   265.6 ps       shift fast hold WNS      2.2 ps
+   capture slow setup WNS 255.2 ps       capture fast hold WNS    2.2 ps
+   func slow skew core_clk    82.2 ps    func fast skew core_clk    62.4 ps
+   shift slow skew scan_clk0  82.2 ps    capture slow skew scan_clk0  96.5 ps
+   shift slow phase u_tile1 scan_clk1 +39.8 ps, u_tile2 scan_clk2 +35.6 ps, u_tile3 scan_clk3 +39.8 ps from nominal
+   shift fast phase u_tile1 scan_clk1 -2.2 ps,  u_tile2 scan_clk2 +3.5 ps,  u_tile3 scan_clk3 +10.5 ps from nominal
+   FLAT PASS: three modes at both corners
+   scan chains: 0 failures (spm_tile 4 chains, spm_top 38 chains)
+   SCAN PASS: spm_tile, 4 chains shifted random, all-zeros and all-ones patterns
+   SCAN PASS: spm_top, 38 chains shifted random, all-zeros and all-ones patterns
+   XCHECK PASS
+
+(Lines shortened and set side by side; flat timing's own lines name every
+instance.) The skew of ``scan_clk0`` in capture at SS, 96.5 ps through the
+hierarchy, passes the 100 ps limit by 3.5 ps: in capture every tile is on
+``scan_clk0``, whose branches into tiles 1 to 3 and 5 to 7 pass the phase
+muxes, and tile 3's registers are clocked up to 757.3 ps against the top's
+first at 660.8 ps. It read 96.4 ps in the first pass of this run, which
+this record did not list; it has less than the 10 ps of margin that the
+closure issue asks for, and stands as an open weakness. Top run 3 read
+64.7 ps there.
+
+``make signoff`` ended at 17:34 with exit status 1, for the top's
+sign-off on the pending row. The row was removed from signoff/pending,
+and the top's two sign-off runs were run again on the same databases
+(``make -k -j2 top-signoff top-signoff-shift``, seven threads each,
+``--record``).
+
+Sign-off again without the pending row, 17:34 to 18:07:
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_top-func: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS spm_top-shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same figures as above; ``--record`` left runs/signoff.csv as the
+first runs of the resumed run had written it. Both levels are signed off
+in both workloads on the databases of this run.

@@ -27,31 +27,31 @@ spm_tile-shift,timed_endpoints,19725
 spm_tile-shift,wire_length_um,186554
 spm_top-func,bench_latency_cycles,14
 spm_top-func,bench_sectors_per_crossing,26.57
-spm_top-func,cell_area_um2,3178.32
+spm_top-func,cell_area_um2,3179.55
 spm_top-func,core_area_um2,77670.1
 spm_top-func,die_area_um2,78308
 spm_top-func,excepted_endpoints,3894
 spm_top-func,exceptions,15
-spm_top-func,hold_slack_ns,-0.002077
+spm_top-func,hold_slack_ns,0.002798
 spm_top-func,max_delays_ns,28.441
 spm_top-func,period_ns,0.941
-spm_top-func,power_mw,220.311
-spm_top-func,setup_slack_ns,0.034604
+spm_top-func,power_mw,220.314
+spm_top-func,setup_slack_ns,0.034624
 spm_top-func,synth_cells,14768
 spm_top-func,timed_endpoints,36787
-spm_top-func,wire_length_um,325793
+spm_top-func,wire_length_um,325821
 spm_top-shift,bench_latency_cycles,14
 spm_top-shift,bench_sectors_per_crossing,26.57
-spm_top-shift,cell_area_um2,3178.32
+spm_top-shift,cell_area_um2,3179.55
 spm_top-shift,core_area_um2,77670.1
 spm_top-shift,die_area_um2,78308
 spm_top-shift,excepted_endpoints,3894
 spm_top-shift,exceptions,15
-spm_top-shift,hold_slack_ns,-0.002077
+spm_top-shift,hold_slack_ns,0.002798
 spm_top-shift,max_delays_ns,28.441
 spm_top-shift,period_ns,0.941
-spm_top-shift,power_mw,45.6197
-spm_top-shift,setup_slack_ns,0.034604
+spm_top-shift,power_mw,45.6205
+spm_top-shift,setup_slack_ns,0.034624
 spm_top-shift,synth_cells,14768
 spm_top-shift,timed_endpoints,36787
-spm_top-shift,wire_length_um,325793
+spm_top-shift,wire_length_um,325821
