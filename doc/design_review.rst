@@ -34,8 +34,8 @@ The "Status" column says whether the covering test or run has been done.
      - Floorplan check (pin sides and bands), placed timing of the broadcast
        to tiles 3 and 7.
      - fixed; ``make top-check`` passes the ports' edges on closing run 1's
-       placement, and the sign-off of top run 3 passes setup in every mode
-       (+22.0 ps at SS)
+       placement, and the sign-off of closing run 2's top passes setup in
+       every mode (+34.6 ps at SS)
    * - 2
      - 20 um of side strips cannot hold the crossbar and ranking registers
        and a delay line of whole segments, and rows under 14 um get no taps.
@@ -45,7 +45,7 @@ The "Status" column says whether the covering test or run has been done.
      - Floorplan check on the placed top (strip widths, taps).
      - fixed; ``make top-check`` on closing run 1's placement: west strip
        32.4 um, east 16.4 um, south and north 15.1 um; sign-off's placement
-       check passes on top run 3
+       check passes on closing run 2's top
    * - 3
      - A window write during traffic gives up to three sectors a mix of old
        and new window fields.
@@ -89,8 +89,9 @@ The "Status" column says whether the covering test or run has been done.
      - moderate
      - One insertion target for every branch of ``scan_clk0``.
      - Skew script on ``scan_clk0`` in shift and capture.
-     - fixed; skew check on top run 3 with the tile's netlist: 64.3 ps in
-       shift and 64.7 ps in capture at SS, against 100 ps
+     - fixed, with little margin in capture; flat timing's skew check on
+       closing run 2: 82.2 ps in shift and 96.5 ps in capture at SS, against
+       100 ps (top run 3: 64.3 and 64.7 ps)
    * - 8
      - OpenSTA passes no rising edge through an ICG whose test enable is held
        at 1, so a flow SDC with ``scan_en`` at 1 leaves shift paths untimed.
@@ -98,8 +99,8 @@ The "Status" column says whether the covering test or run has been done.
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and the
        sign-off modes hold them by case analysis.
      - Sign-off hold at the fast corner in shift mode, hold-buffer share.
-     - fixed; the sign-off of top run 3 passes hold at FF in shift mode
-       (+4.2 ps), and hold buffers take 3.38% of the block's cell area
+     - fixed; the sign-off of closing run 2's top passes hold at FF in shift
+       mode (+2.8 ps), and hold buffers take 3.35% of the block's cell area
    * - 9
      - Scan flops have no asynchronous reset, so a reset waits for clock
        edges.
@@ -116,8 +117,9 @@ The "Status" column says whether the covering test or run has been done.
      - 0.3% for the tile, 2.1% for the top at workload power. 20 um pads fed
        at points on the M9 straps, wide M8 and M9 straps.
      - Sign-off IR at both levels with both workloads.
-     - fixed; tile run 3 reads 0.19% and 0.04% against 0.3%, top run 3
-       1.00% and 0.21% (worst rail) against 2.1%, functional and shift
+     - fixed; closing run 2 reads 0.19% and 0.04% at the tile against 0.3%,
+       and 1.00% and 0.21% (worst rail) at the top against 2.1%, functional
+       and shift
    * - 11
      - A tile outline sized at 62% from plain flops reaches 68% once the flops
        become scan flops.
@@ -134,8 +136,8 @@ The "Status" column says whether the covering test or run has been done.
      - LVT flops, 750 ps inside a level and 710 ps for the stages that cross
        the hierarchy.
      - Placed timing at SS for every stage, SLVT share script.
-     - fixed; tile run 3 passes setup at SS (+3.2 ps) with 21.1% SLVT cells,
-       and top run 3 (+22.0 ps) with 1.2%
+     - fixed; closing run 2 passes setup at SS at the tile (+3.2 ps) with
+       21.1% SLVT cells, and at the top (+34.6 ps) with 1.0%
    * - 13
      - An AHB access in the first cycle after ``ahb_hresetn`` is released is
        ignored while the bridge is still held by a reset synchronizer, but
@@ -168,8 +170,8 @@ The "Status" column says whether the covering test or run has been done.
        missed hold by 82.5 ps after the clock tree.
      - Capture-mode hold of the top at the fast corner, sign-off and flat
        timing; top bench shift run, capture part.
-     - fixed; the sign-off of top run 3 passes capture hold at FF (+4.2 ps),
-       and flat timing reads +3.3 ps there
+     - fixed; the sign-off of closing run 2's top passes capture hold at FF
+       (+2.8 ps), and flat timing reads +2.2 ps there
    * - 16
      - The tile synthesizes to 29,482 cells and 2,996 flops at two windows, not
        24,000, so at 62% it needs an 82.62 um square instead of 70 um, and
@@ -205,8 +207,8 @@ The "Status" column says whether the covering test or run has been done.
        ground. The sign-off modes hold ``scan_en`` by case analysis and do not
        use the exception.
      - Sign-off shift and capture timing of the tile.
-     - fixed; tile run 3 passes shift and capture at every corner (setup
-       +4062.2 ps, hold +12.0 ps)
+     - fixed; the tile of closing run 2 (as tile run 3) passes shift and
+       capture at every corner (setup +4062.2 ps, hold +12.0 ps)
    * - 19
      - In the test modes a core reset of one ``scan_clk0`` edge, landing just
        after the bridge raised a request, clears the core's guard while the
@@ -242,7 +244,7 @@ The "Status" column says whether the covering test or run has been done.
      - Global route of the top, and the top's routing check in sign-off.
      - fixed; the 8 shorts of the first routed top (runs/top-signoff-1.rst)
        went with the rails cut clear of the tiles, and the routing check
-       passes in the sign-off of top run 3
+       passes in the sign-off of top run 3 and of closing run 2
    * - 21
      - The tile's scan enable drives about 3,000 loads through a tree that
        its timing view gives 934 ps of setup. With the test-mode inputs moved
@@ -263,8 +265,8 @@ The "Status" column says whether the covering test or run has been done.
      - Each top chain has 95 to 100% of the tile's chain length, and the
        top's check requires all 38 chains within 10% of each other.
      - Top placement's chain report and ``make top-check``.
-     - fixed; top run 3 716 to 739 flops and closing run 1 715 to 746,
-       against the tiles' 749 (``make top-check``)
+     - fixed; top run 3 716 to 739 flops, closing run 1 715 to 746 and
+       closing run 2 714 to 741, against the tiles' 749
    * - 23
      - The chain order weighs the hops between registers but not the wires
        from the scan ports to the first and last register of each chain, so
@@ -273,8 +275,8 @@ The "Status" column says whether the covering test or run has been done.
      - None yet. The ports' wires are buffered at the pin and repaired like
        any other net.
      - Hold and slew at the scan ports in sign-off.
-     - open: the order still leaves the port wires out. The sign-off of top
-       run 3 passes hold and slew at every scan port.
+     - open: the order still leaves the port wires out. The sign-off of
+       closing run 2's top passes hold and slew at every scan port.
    * - 24
      - The top's stitching and its check read the tile's chain length with a
        loose pattern from a fixed path, so a missing or changed report gave
@@ -296,8 +298,8 @@ The "Status" column says whether the covering test or run has been done.
        phase's own clock latency, and the tiles 1 and 5 path read +1.621 ns
        in shift on the first routed top, so capture is about +0.37 ns there.
      - Top sign-off capture timing.
-     - fixed; top run 3 passes capture at every corner (setup +307.9 ps at
-       SS)
+     - fixed; closing run 2's top passes capture at every corner (setup
+       +281.4 ps at SS)
    * - 26
      - The interface explained the minimum test-mode reset by the request
        synchronizer draining, which predicts a failure at two edges, while
@@ -339,8 +341,8 @@ The "Status" column says whether the covering test or run has been done.
      - moderate
      - An M7 pair of its own at each of the four strip ends.
      - Sign-off IR of the routed top.
-     - fixed; top run 3 reads 0.92% (VDD) and 1.00% (VSS) in the functional
-       workload, against 2.1%
+     - fixed; closing run 2's top reads 0.92% (VDD) and 1.00% (VSS) in the
+       functional workload, against 2.1%
    * - 30
      - The M5 and M6 straps every 2.7 um in the strips take 18% of M5's and
        31 to 33% of M6's tracks with the wide-metal spacing, and the via
@@ -351,8 +353,8 @@ The "Status" column says whether the covering test or run has been done.
        with the new grid had no overflow on any layer (M3 18.8%, M5 10.3%,
        M6 11.0% used).
      - Global route of the top.
-     - fixed; global route of top run 3 and of closing run 1 had no overflow
-       on any layer
+     - fixed; global route of top run 3 and of closing runs 1 and 2 had no
+       overflow on any layer
    * - 31
      - The drop was derived with the tile current spread at its pins, where
        the solver ties a tile's pins of one rail to one node. A sheet model
@@ -363,7 +365,8 @@ The "Status" column says whether the covering test or run has been done.
      - The specification states the lower margin. The channel and the
        clock tree's share of power are not derived separately.
      - Sign-off IR of the routed top in both workloads.
-     - fixed; top run 3 reads 6.4 mV (VDD) and 7.0 mV (VSS) at 220.1 mW,
+     - fixed; closing run 2's top reads 6.4 mV (VDD) and 7.0 mV (VSS) at
+       220.3 mW,
        under the 7.6 mV predicted and the review's 12 mV; the channel and the
        clock tree are still not derived separately
    * - 32
@@ -375,9 +378,10 @@ The "Status" column says whether the covering test or run has been done.
      - Pitch corrected. The pairs are centred, since pdngen's offset is the
        centre line of a pair's first strap (checked on the floorplan). The
        clearance check is left as it is, and sign-off's DRC checks the spacing
-       in the windows that it draws (160 of 800 in top run 3).
+       in the windows that it draws (160 of 800 at the top).
      - Sign-off DRC of the top.
-     - fixed; the sign-off DRC of top run 3 passes on its 160 windows
+     - fixed; the sign-off DRC of top run 3 and of closing run 2's top
+       passes on its 160 windows
    * - 33
      - The port budgets come from ``at_mean_arrival``, which picks its
        reference register when the constraints are read. The flow's fix
@@ -390,8 +394,11 @@ The "Status" column says whether the covering test or run has been done.
        37893a8, 86ff692). The tile keeps the earlier order until its next
        rebuild, since the new order gives another tile.
      - Sign-off hold of the top at FF in func.
-     - open: the top's fix stages run again from closing run 2's routed
-       database
+     - fixed at the top; closing run 2's fix stages ran again with the new
+       order and its top passes hold at FF (+2.8 ps; the ``seg_data`` paths
+       +17.2 ps at SS and passing at FF). The tile's fix stage and finish
+       still read the constraints first, which its own sign-off passes with
+       12.0 ps of hold to spare.
    * - 34
      - The top's synthesis does not repeat: the same files gave netlists of
        2,251.5 to 2,262.0 um2 in seven runs, also with one thread and without

@@ -85,7 +85,7 @@ strip between x = 1.0 and 31.4 um, beside ``core_rst_n``, ``test_mode`` and
    * - ``scan_clk0``
      - 32 to 37
      - the top's own registers
-     - 716 to 739 in top run 3
+     - 714 to 741 in closing run 2
    * - ``scan_clk1``
      - 4 to 7, 20 to 23
      - tiles 1 and 5
@@ -99,17 +99,17 @@ strip between x = 1.0 and 31.4 um, beside ``core_rst_n``, ``test_mode`` and
      - tiles 3 and 7
      - 749
 
-The tile's four chains have 749 flops each in tile run 3 (the flow's chain
-report), and the same tile is placed eight times. The top's own chains in
-top run 3 have 724, 735, 717, 739, 738 and 716 flops (chains 32 to 37). The
-top's
-stitch keeps every top chain between 95% and 100% of the tile's chain length,
+The tile's four chains have 749 flops each in closing run 2 (the scan
+structure check), and the same tile is placed eight times. The top's own
+chains in closing run 2 have 729, 734, 727, 724, 714 and 741 flops (chains
+32 to 37). The top's stitch keeps every top chain between 95% and 100% of the tile's chain length,
 so no top chain lengthens the shift, and a load or unload takes 749 shift
 edges.
 
 Every flop is an SDFH cell (x1 to x4), whose only output is inverted, so a chain of odd
 length inverts its data. The tile chains invert, and of the top's own chains
-33, 34 and 35 invert. The tester inverts
+32, 34 and 37 invert in closing run 2 (the order, and so the lengths, come
+from placement and can change from one layout to the next). The tester inverts
 the expected data of an inverting chain. The scan structure check (``make
 scan-checks``) writes the order of every chain, traced from its ``scan_in``
 in the final database, to ``build/spm_tile/scan_order.tsv`` and
@@ -118,7 +118,7 @@ file names each tile's chain by its ``scan_in`` pin, whose order is the
 tile's file.
 
 The shift simulation (``make scan-checks``) passes on all four chains of
-tile run 3 and on all 38 chains of top run 3 with the tile's netlist in each
+closing run 2 and on all 38 chains of its top with the tile's netlist in each
 tile, with random, all-zeros and all-ones patterns.
 
 No chain crosses a phase
@@ -138,15 +138,16 @@ Shift and capture timing
 ------------------------
 
 The tile is signed off alone on its ``clk`` with a 5 ns period in shift and
-capture, and the figures hold for each of its eight places. Tile run 3 reads
+capture, and the figures hold for each of its eight places. Closing run 2 reads
 +4062.2 ps of setup at SS in both modes, and hold of +13.8 ps at SS, +12.0
 ps at TT and +12.6 ps at FF, the same as in functional mode.
 
-At the top, the table gives the worst slack of the sign-off of top run 3's
-fix stage's second try (commit e11932d) in each phase group, taken from its per-endpoint timing tables. Group k
-holds the pins of tiles k and k+4 and the ``scan_out`` ports of their chains.
-Group 0 also holds the top's own registers, chains 32 to 37 and the
-functional outputs. The paths inside the tiles are the tile's.
+At the top, the table gives the worst slack of the top's sign-off in
+closing run 2 in each phase group, taken from its per-endpoint timing tables
+by ``make top-phase-slack`` (``scripts/phase_slack.py``). Group k holds the
+pins of tiles k and k+4 and the ``scan_out`` ports of their chains. Group 0
+also holds the top's own registers, chains 32 to 37 and the functional
+outputs. The paths inside the tiles are the tile's.
 
 .. list-table::
    :header-rows: 1
@@ -157,50 +158,53 @@ functional outputs. The paths inside the tiles are the tile's.
      - Capture setup (SS)
      - Capture hold (FF)
    * - 0
-     - +315.3 ps
-     - +2.2 ps
-     - +315.3 ps
-     - +2.2 ps
+     - +281.4 ps
+     - +2.8 ps
+     - +281.4 ps
+     - +2.8 ps
    * - 1
-     - +1334.6 ps
-     - +519.9 ps
-     - +419.2 ps
-     - +6.2 ps
+     - +1359.3 ps
+     - +526.2 ps
+     - +403.8 ps
+     - +14.8 ps
    * - 2
-     - +1318.7 ps
-     - +509.4 ps
-     - +333.6 ps
-     - +43.2 ps
+     - +1387.2 ps
+     - +521.5 ps
+     - +353.6 ps
+     - +58.4 ps
    * - 3
-     - +1326.0 ps
-     - +509.9 ps
-     - +316.8 ps
-     - +68.2 ps
+     - +1375.6 ps
+     - +529.1 ps
+     - +373.8 ps
+     - +61.2 ps
 
-FF is the worst hold corner in every group. The +2.2 ps of group 0 is a scan
-path inside the ranking stage (``u_ranking.g_best[5].data[24]_reg/SI``),
-which has the same slack in functional mode. The worst setup of group 0 is
-``core_rst_n`` into ``u_tile4/rst_n``, driven 3.75 ns after the edge at the
-latest. In capture the worst hold of groups 1 to 3 is on ``win_cfg`` from the
-top's configuration registers, the paths that capture on ``scan_clk0`` keeps
-clear of the port skew. In shift the worst hold of those groups is at their
-scan ports, which the tester drives no earlier than 1.25 ns after the edge.
+FF is the worst hold corner in every group. The +2.8 ps of group 0 is a scan
+path inside the configuration registers
+(``u_config_regs.g_slice[6].g_window[0].value[6]_reg/SI``), which has the
+same slack in functional mode. The worst setup of group 0 is the enable of
+a clock gate in the configuration registers. In capture the worst setup of
+groups 1 to 3 is at the tiles' ``rst_n`` pins, and the worst
+hold is on ``win_cfg`` from the top's configuration registers, the paths
+that capture on ``scan_clk0`` keeps clear of the port skew. In shift the
+worst setup and hold of those groups are at their ``scan_out`` ports, which
+the tester samples in the last 2.5 ns of the phase's period.
 
-The final top run 3, with its second fix round, passes sign-off in shift
-and capture at every corner (hold +0.3 ps at FF, in functional mode). The
-own check of the phase offsets at the tiles finds phases 1 to 3 at +42.3,
-+19.1 and +13.7 ps from their nominal 1.25, 2.5 and 3.75 ns at SS, and at
--3.2, -11.2 and -7.8 ps at FF, against a limit of 100 ps. The same check
-finds the skew of ``scan_clk0`` at 64.3 ps in shift and 64.7 ps in capture at
-SS (top run 3).
+The top of closing run 2 passes sign-off in shift and capture at every
+corner. The own check of the phase offsets at the tiles (flat timing) finds
+phases 1 to 3 at +39.8, +35.6 and +39.8 ps from their nominal 1.25, 2.5 and
+3.75 ns at SS, and at -2.2, +3.5 and +10.5 ps at FF, against a limit of 100
+ps. The same check finds the skew of ``scan_clk0`` at 82.2 ps in shift and
+96.5 ps in capture at SS, against 100 ps; in capture every tile hangs on
+``scan_clk0`` behind its phase mux, and tile 3's registers are clocked
+latest.
 
 Power in shift
 --------------
 
-Tile run 3 draws 5.30 mW in the shift workload against 25.57 mW in the
-functional one, and its static drop is 0.04% against 0.19%. Top run 3 draws
-45.6 mW in the shift workload against 220.1 mW, and reads 0.19% on VDD and
-0.21% on VSS against 0.92% and 1.00% in the functional workload. The figures of both workloads are tabled in the
+In closing run 2 the tile draws 5.30 mW in the shift workload against 25.57
+mW in the functional one, and its static drop is 0.04% against 0.19%. The
+top draws 45.6 mW in the shift workload against 220.3 mW, and reads 0.20%
+on VDD and 0.21% on VSS against 0.92% and 1.00% in the functional workload. The figures of both workloads are tabled in the
 Integration notes, section "Results".
 
 The stagger does not change these figures. Sign-off's drop is static, from

@@ -446,3 +446,22 @@ Sign-off again without the pending row, 17:34 to 18:07:
 with the same figures as above; ``--record`` left runs/signoff.csv as the
 first runs of the resumed run had written it. Both levels are signed off
 in both workloads on the databases of this run.
+
+The top's release bars, run by hand after that on the same databases,
+seven threads each, side by side (``signoff run signoff/spm_top.toml -D
+tile_views=build/spm_tile/views -D tile_gds=build/spm_tile/final/spm_tile.gds
+--release --out build/so_top_release`` and, with the shift workload's
+settings of ``make top-signoff-shift``, ``--out
+build/so_top_release_shift``), 18:07 to 18:47:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spm_top-func: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS spm_top-shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With the tile's release bars from the first pass of this run (the same tile
+databases), ``signoff run --release`` passes at both levels in both
+workloads. ``make top-phase-slack`` then wrote the table of the stagger
+note from ``build/so_top_full``, and ``make handoff`` the hand-off views
+(runs/handoff-2.rst). This is release 1.0 (doc/release.rst).

@@ -309,3 +309,13 @@ sign-off. Area is the placed cell area without taps and fill.
      - 0
      - 3,178
      - closing-run-2
+   * - closing run 2, top, fix stages again (parasitics read first)
+     - 86ff692
+     - GDS and views; SIGNOFF PASS in both workloads (sign-off), flat timing and own checks pass; release bars: PASS in both at both levels
+     - +34.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,180
+     - closing-run-2, handoff-2

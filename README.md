@@ -11,48 +11,52 @@ shift phases and clock gating.
 
 ![Routed top: eight tiles in two rows, upper row mirrored](runs/spm_top_route.png)
 
-**Status: the tile is signed off; the top is not.** Closing run 2 (`make
-signoff` from an empty build folder, runs/closing-run-2.rst; stage inputs
-from the flow of commit aacae73 with the thread counts of commits fdd0540
-to 7987c9a) gave the tile SIGNOFF PASS in the functional and the shift
-workload, with the same figures as tile run 3, and `signoff run --release`
-passes at the tile in both. Its top gives SIGNOFF FAIL in both workloads on
-one check: hold at FF in func misses by 2.1 ps on four port paths into the
-crossbar (`signoff/pending`); the other 28 checks pass. Flat timing, which
-failed in top run 3, passes in all three modes at both corners, and every
-own check passes. The cause of the miss is found (the flow read its
-constraints before the routed parasitics, so its port budgets came from
-another reference register than sign-off's); the fix is in the flow from
-commit 86ff692, and the top's fix stages have to run again. The last
-signed-off top is top run 3 (flow of commit 6779b63, SIGNOFF PASS in both
-workloads, runs/top-route-3.rst), whose flat timing misses hold by 2.9 ps.
-`signoff run --release` has not given a verdict at the top. Release 1.0
-(doc/release.rst) is not out. **RTL freeze: commit 734daee**, with 100% line
-and branch coverage at both levels.
+**Status: both levels are signed off in both workloads.** Closing run 2
+(runs/closing-run-2.rst) built the block with `make signoff` from committed
+files on an empty build folder, started at commit fdd0540. It gave the tile
+SIGNOFF PASS in the functional and the shift workload. Its top missed hold
+by 2.1 ps at FF on four port paths, because the flow read its constraints
+before the routed parasitics and so took another reference register for the
+port budgets than sign-off does. The flow was fixed (commits 37893a8 and
+86ff692), and the run went on from the top's fix stage with that flow
+(restarted once at the split stage, after the environment was restarted).
+The final top gives SIGNOFF PASS in both workloads: setup +34.6 ps at SS,
+hold +2.8 ps at FF. Every own check passes on it. `signoff run --release`:
+SIGNOFF PASS at both levels in both workloads (tile 28 checks, top 30, runs/closing-run-2.rst). This is release 1.0 (doc/release.rst), tag `v1.0`.
+**RTL freeze: commit 734daee**, with 100% line and branch coverage at both
+levels.
+
+What is not shown by this run: it is not one uninterrupted `make signoff`,
+and a rebuild does not repeat its top exactly, because the top's synthesis
+gives slightly different netlists from run to run (design review finding
+34). The skew of `scan_clk0` in capture at SS is 96.5 ps against 100 ps,
+less than the 10 ps of margin that the closure asked for. doc/release.rst
+lists these and the other open items.
 
 ## Targets and results
 
+Every figure below comes from closing run 2 (tile: stage inputs of commit
+fdd0540; top: the same through detailed routing, then its fix stages,
+finish and views from commit 86ff692), unless the row says otherwise.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input port to output port | at most 16 cycles | 14 cycles | top bench, workload run; top sign-off goals, runs/top-signoff-1.rst |
+| Latency, input port to output port | at most 16 cycles | 14 cycles | top bench, workload run (sign-off `bench` and `goals`) |
 | Throughput | at least 24 sectors per 25 ns crossing | 26.57 | as above |
-| Setup and hold, routed tile (sign-off, three modes, SS/TT/FF) | no negative slack | setup +3.2 ps (func, SS); hold +12.0 ps (TT), +12.6 ps (FF); SIGNOFF PASS in both workloads | tile run 3, runs/tile-route-3.rst |
-| Setup and hold, routed top (sign-off, tile views, three modes, SS/TT/FF) | no negative slack | setup +22.0 ps (SS), hold +0.3 ps (FF), every mode; SIGNOFF PASS in both workloads | top run 3, runs/top-route-3.rst |
-| Flat timing across the hierarchy (own check, both netlists) | no negative slack | setup +5.0 ps (func, SS), hold +1.7 ps (func, FF), shift and capture pass (hold +2.1 ps at FF); FLAT PASS in all six runs. Top run 3: hold -2.9 ps (func, FF) | closing run 2 (top not signed off, see status); top run 3 |
-| Skew in each clock domain through the hierarchy (own check) | at most 100 ps | core_clk 63.0 ps (SS), 50.4 ps (FF); scan_clk0 64.3 ps in shift, 64.7 ps in capture (SS) | top run 3 |
-| Shift phase offsets at the tiles (own check) | within 100 ps of nominal | +42.3, +19.1, +13.7 ps at SS; -3.2, -11.2, -7.8 ps at FF | top run 3 |
-| Hold buffers, all modes (own check) | under 8% of cell area | block 3.38% (tiles counted eight times); tile 3.23%, top 5.00% | tile run 3, top run 3 |
-| SLVT share (own check) | at most 32% of cells | tile 21.1%, top 1.2% | tile run 3, top run 3 |
-| Static IR drop at workload power (sign-off) | tile 0.3%, top 2.1% | tile: 0.19% func (25.57 mW), 0.04% shift (5.30 mW); top: VDD 0.92% / VSS 1.00% func (220.1 mW), 0.19% / 0.21% shift (45.6 mW); pictures runs/spm_top_func_ir.png, runs/spm_top_shift_ir.png | tile run 3, top run 3 |
-| Channels between tiles (own check) | at most 10 um | 4.212 um between columns, 4.320 um between rows | closing run 1, `make top-check` on the placed top (the same floorplan as top run 3) |
-| Scan chains (own checks) | one phase group each, lengths within 10% | tile 4 x 749; top 32 x 749 in the tiles and 6 of 716 to 739; shift simulation passes through all 4 tile chains and all 38 top chains (`make scan-checks`) | tile run 3, top run 3 |
-| DRC and LVS, top (sign-off) | clean | DRC passes on 160 of 800 windows (the check's own draw), LVS passes (the kit has no LVS deck; metal traced to pins) | top run 3 |
-| Tile cells, N_WINDOWS = 2 | sign-off ceiling 48,000 | 29,482 after synthesis, 31,109 placed (run 3) | runs/synth-size.rst, runs/tile-route-3.rst |
-| Top cells of its own | sign-off ceiling 32,000 | 14,798 after synthesis, 19,553 routed (tiles, taps and fill aside) | top run 3 |
+| Setup and hold, routed tile (sign-off, three modes, SS/TT/FF) | no negative slack | setup +3.2 ps (func, SS); hold +13.8 ps (SS), +12.0 ps (TT), +12.6 ps (FF) in every mode; SIGNOFF PASS in both workloads | closing run 2 (the same figures as tile run 3) |
+| Setup and hold, routed top (sign-off, tile views, three modes, SS/TT/FF) | no negative slack | setup +34.6 ps (func, SS), +281.4 ps (shift and capture, SS); hold +2.8 ps (FF), every mode; SIGNOFF PASS in both workloads | closing run 2 |
+| Flat timing across the hierarchy (own check, both netlists and SPEFs) | no negative slack | setup +5.0 ps (func, SS); hold +2.8 ps (func, FF), +2.2 ps (shift and capture, FF); FLAT PASS in all six runs | closing run 2 |
+| Skew in each clock domain through the hierarchy (own check) | at most 100 ps | core_clk 82.2 ps (SS), 62.4 ps (FF); scan_clk0 82.2 ps in shift and 96.5 ps in capture (SS) | closing run 2 |
+| Shift phase offsets at the tiles (own check) | within 100 ps of nominal | +39.8, +35.6, +39.8 ps at SS; -2.2, +3.5, +10.5 ps at FF | closing run 2 |
+| Hold buffers, all modes (own check) | under 8% of cell area | block 3.35% (tiles counted eight times); tile 3.23%, top 4.69% | closing run 2 |
+| SLVT share (own check) | at most 32% of cells | tile 21.1%, top 1.0% | closing run 2 |
+| Static IR drop at workload power (sign-off) | tile 0.3%, top 2.1% | tile: VDD 0.19% / VSS 0.19% func (25.57 mW), 0.04% / 0.04% shift (5.30 mW); top: VDD 0.92% / VSS 1.00% func (220.3 mW), 0.20% / 0.21% shift (45.6 mW); pictures runs/spm_top_func_ir.png, runs/spm_top_shift_ir.png | closing run 2 |
+| Channels between tiles (own check) | at most 10 um | 4.212 um between columns, 4.320 um between rows | closing run 2 |
+| Scan chains (own checks) | one phase group each, lengths within 10% | tile 4 x 749; top 32 x 749 in the tiles and 6 of 714 to 741; shift simulation passes through all 4 tile chains and all 38 top chains | closing run 2 |
+| DRC and LVS, top (sign-off) | clean | DRC passes on 160 of 800 windows (the check's own draw), LVS passes (the kit has no LVS deck; metal traced to pins) | closing run 2 |
+| Tile cells, N_WINDOWS = 2 | sign-off ceiling 48,000 | 29,482 after synthesis, 31,109 placed | runs/synth-size.rst, closing run 2 |
+| Top cells of its own | sign-off ceiling 32,000 | 14,768 after synthesis, 19,644 routed (tiles, taps and fill aside) | closing run 2 |
 | Die outline at 62% tile utilization | | 391.93 x 199.80 um, 0.0783 mm2 | doc/spec.rst, RTL freeze |
-
-Tile run 3 is the tile of commit 8d8446a; top run 3 is the top of commit
-6779b63 (both fix rounds) on it.
 
 Flat timing (`make top-flat`) disconnects the SE pins of the clock gates, because
 OpenSTA passes no edge through a gate whose SE is held at 1, so paths into the
@@ -94,7 +98,8 @@ redone only when the content of its inputs changes.
 | `make top-place`, `top-cts`, `top-groute`, `top-droute`, `top-eco`, `top-eco-split`, `top-gds`, `top-views` | the top up to that stage, and its hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC); it builds the tile's views first, or takes those of `TILE_BUILD=...` |
 | `make top-signoff`, `make top-signoff-shift` | full sign-off of the top, functional and shift workload |
 | `make own-checks` | flat timing with skew and shift phases, hold-buffer and SLVT shares, channels, IR pictures, scan shift simulation and chain structure at both levels, four-state reset simulation |
-| `make signoff` | all of the above from the sources, both levels. In closing run 2 (15 cores) the tile took 52 minutes to its views, and the top 4.4 hours more to its views: detailed routing 104 minutes and the two fix stages 82 and 69 minutes, each with a detailed route of its own |
+| `make signoff` | all of the above from the sources, both levels. In closing run 2 (15 cores) the tile took 52 minutes to its views, and the top 4.4 hours more to its views: detailed routing 104 minutes and the two fix stages 82 and 69 to 75 minutes, each with a detailed route of its own; then about 35 minutes of sign-off and 12 of own checks |
+| `make handoff` | copies the hand-off views of both levels into `build/handoff/` with a manifest (runs/handoff-2.rst) |
 | `make tile-early`, `make top-early`, `make top-early-synth` | early sign-off of the constraints and taps |
 | `make tile-check-floorplan`, `make top-check` | floorplan and scan targets of the placed levels |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
