@@ -566,12 +566,13 @@ range stands.)
 Sign-off
 ~~~~~~~~
 
-The sign-off of top run 3 reads the drop at 220.1 mW in the functional
-workload, worst at tile 6: 6.4 mV (0.92%) on VDD and 7.0 mV (1.00%) on VSS.
-That is under the 7.6 mV (1.09%) that the sum above gives at the tiles, and
-under the review's 12 mV, at 220.1 mW against the 238.7 mW that the sum
-takes. In the shift workload (45.6 mW) it reads 0.19% and 0.21%. So the grid
-keeps about half of the top's 2.1% in hand.
+The sign-off of closing run 2's top (release 1.0) reads the drop at 220.3
+mW in the functional workload, worst at tile 6: 6.44 mV (0.92%) on VDD and
+7.00 mV (1.00%) on VSS. That is under the 7.6 mV (1.09%) that the sum above
+gives at the tiles, and under the review's 12 mV, at 220.3 mW against the
+238.7 mW that the sum takes. In the shift workload (45.6 mW) it reads 0.20%
+and 0.21%. So the grid keeps about half of the top's 2.1% in hand. (Top run
+3 read 6.4 and 7.0 mV at 220.1 mW.)
 
 RTL freeze
 ----------

@@ -452,7 +452,7 @@ seven threads each, side by side (``signoff run signoff/spm_top.toml -D
 tile_views=build/spm_tile/views -D tile_gds=build/spm_tile/final/spm_tile.gds
 --release --out build/so_top_release`` and, with the shift workload's
 settings of ``make top-signoff-shift``, ``--out
-build/so_top_release_shift``), 18:07 to 18:47:
+build/so_top_release_shift``), 18:07 to 18:41:
 
 .. code-block:: text
 
