@@ -84,8 +84,8 @@ Open items
   slack has not been signed off. The hand-off views of this release are
   those of closing run 2.
 * The skew of ``scan_clk0`` in capture is 96.5 ps at SS through the
-  hierarchy against 100 ps, less than the 10 ps of margin that the closure
-  asked for. Hold margins are thin at the top: +2.8 ps at FF in sign-off,
+  hierarchy against 100 ps, less than the 10 ps of margin that the project
+  aims to keep on skew. Hold margins are thin at the top: +2.8 ps at FF in sign-off,
   +2.2 ps in flat timing.
 * The tile's fix stage and finish still read the constraints before the
   parasitics (finding 33); its sign-off passes with 12.0 ps of hold.

@@ -30,7 +30,7 @@ What is not shown by this run: it is not one uninterrupted `make signoff`,
 and a rebuild does not repeat its top exactly, because the top's synthesis
 gives slightly different netlists from run to run (design review finding
 34). The skew of `scan_clk0` in capture at SS is 96.5 ps against 100 ps,
-less than the 10 ps of margin that the closure asked for. doc/release.rst
+less than the 10 ps of margin that the project aims to keep on skew. doc/release.rst
 lists these and the other open items.
 
 ## Targets and results
