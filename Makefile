@@ -143,7 +143,7 @@ $(STAMPS)/droute: $(OUT)/groute.odb FORCE
 	@$(call stage_hash,$< flow/load.tcl flow/detail_route.tcl,BACK_END_THREADS FILL_CELLS MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ARGS)
 
 $(STAMPS)/eco: $(OUT)/droute.odb FORCE
-	@$(call stage_hash,$< $(OUT)/droute.spef flow/load.tcl flow/eco.tcl $(SDC_SOURCES),\
+	@$(call stage_hash,$< $(OUT)/droute.spef flow/load.tcl flow/eco.tcl flow/eco_common.tcl $(SDC_SOURCES),\
 	  BACK_END_THREADS FILL_CELLS MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT \
 	  ECO_DONT_USE ECO_FREE_CELLS ECO_GRT_MAX_LAYER ECO_MAX_TRANSITION_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
 	  ECO_HOLD_BUFFER_PERCENT ECO_MATCH_FOOTPRINT DETAIL_ROUTE_ARGS)

@@ -2,6 +2,7 @@
 # repair on the extracted parasitics, then only the nets that changed are
 # routed again
 source flow/load.tcl
+source flow/eco_common.tcl
 set_thread_count $::env(BACK_END_THREADS)
 read_db $::env(OUT)/droute.odb
 set ::clock_tree_built 1
@@ -32,23 +33,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
 
-# Connections of every net, to find the nets that the repair changes
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      # A change of threshold voltage keeps the layout, so the name goes without it
-      set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # Fixed buffers kept from repair until now (the tile's pass-through) may be
 # resized here, and are fixed again after legalization
 set held {}
@@ -61,21 +45,11 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set before [net_signatures]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set before [eco_net_signatures]
+set masters [eco_masters]
 
-# Repair with the router's incremental mode open. The top's global router
-# needs a layer without capacity above its last one, as in its own stage.
-set grt_top_layer $::env(ECO_GRT_MAX_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$grt_top_layer \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
-if {$grt_top_layer ne $::env(MAX_ROUTING_LAYER)} {
-  set_global_routing_layer_adjustment $grt_top_layer 1.0
-}
+# Repair with the router's incremental mode open
+eco_repair_layers
 # The incremental router takes the wires off every net whose cells it sees
 # change, swapped ones too, so a fix by swaps alone does not open it
 set footprint_only [expr {[info exists ::env(ECO_MATCH_FOOTPRINT)] && $::env(ECO_MATCH_FOOTPRINT) eq "1"}]
@@ -244,21 +218,7 @@ if {$footprint_only} {
   report_worst_slack -min -digits 1
 }
 
-# Only new and resized cells move in legalization. Every other cell is
-# locked, since a moved neighbour would take its nets' wires with it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $masters
 foreach inst $held {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
@@ -266,21 +226,8 @@ foreach inst $held {
 check_placement -verbose
 
 # Wires of changed nets are taken out, so that the router lays them anew
-proc destroy_wires {names} {
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set changed {}
-dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed $name
-  }
-}
-destroy_wires $changed
+set changed [eco_changed_nets $before]
+eco_destroy_wires $changed
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $changed] nets to route again"
 if {!$footprint_only} {
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
@@ -288,67 +235,11 @@ if {!$footprint_only} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. That net's wires are taken out too and the route runs
-# again, at most three times.
 # Nothing is routed when no net changed
 if {[llength $changed] == 0} {
   puts "eco: no net changed, the routing stays as it is"
 } else {
-  # The error names only its number, so the pins are read from the router's own
-  # lines, which are copied into a string as they are logged.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::env(DETAIL_ROUTE_ARGS)} message]
-    set lines [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set blocked {}
-    foreach {match inst pin} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $lines] {
-      set found [$block findInst $inst]
-      if {$found ne "NULL" && [$found findITerm $pin] ne "NULL" && [[$found findITerm $pin] getNet] ne "NULL"} {
-        lappend blocked [[[$found findITerm $pin] getNet] getName]
-      }
-    }
-    if {$attempt == 3 || ![llength $blocked]} {
-      error "eco: detailed route failed: $message"
-    }
-    puts "eco: route attempt $attempt stopped, [llength $blocked] more nets to route again: $message"
-    destroy_wires $blocked
-  }
-
-  set drc [open $reports/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-  if {$violations > 0} {
-    error "eco: $violations routing violations left, see $reports/eco_drc.rpt"
-  }
+  eco_detailed_route eco
 }
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  error "eco: $unrouted connected nets have no wires"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $reports/eco_antennas.txt
-write_db $::env(OUT)/eco.odb
-
-# Figures on the new wires, after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT)/eco.spef
-read_spef -corner slow $::env(OUT)/eco.spef
-read_spef -corner fast $::env(OUT)/eco.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after.txt
+eco_finish eco

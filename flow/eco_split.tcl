@@ -1,6 +1,7 @@
 # Second fix round on the fixed database: nets whose far loads stay over the
 # slew limit get a buffer placed by their loads, then hold is repaired again
 source flow/load.tcl
+source flow/eco_common.tcl
 set_thread_count $::env(BACK_END_THREADS)
 read_db $::env(OUT)/eco.odb
 set ::clock_tree_built 1
@@ -22,22 +23,6 @@ report_worst_slack -min -digits 1
 set_max_transition $::env(ECO_MAX_TRANSITION_PS) [current_design]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_split_electrical_before.txt
 
-# Connections of every net, to find the nets that change
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 proc pin_xy {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
@@ -50,18 +35,9 @@ proc pin_xy {pin} {
 }
 
 remove_fillers
-set before [net_signatures]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set grt_top_layer $::env(ECO_GRT_MAX_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$grt_top_layer \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
-if {$grt_top_layer ne $::env(MAX_ROUTING_LAYER)} {
-  set_global_routing_layer_adjustment $grt_top_layer 1.0
-}
+set before [eco_net_signatures]
+set masters [eco_masters]
+eco_repair_layers
 global_route -start_incremental
 
 # Loads over the limit, by net. Tie cells' nets are constants and stay.
@@ -121,95 +97,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Only new cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $masters
 check_placement -verbose
 
-proc destroy_wires {names} {
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set changed {}
-dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed $name
-  }
-}
-destroy_wires $changed
+set changed [eco_changed_nets $before]
+eco_destroy_wires $changed
 puts "eco split: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_split_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# A pin without an access point (DRT-1231) on an untouched net: that net is
-# routed again too, at most three attempts
 if {[llength $changed] > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_split_drc.rpt -verbose 1 {*}$::env(DETAIL_ROUTE_ARGS)} message]
-    set lines [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set blocked {}
-    foreach {match inst pin} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $lines] {
-      set found [$block findInst $inst]
-      if {$found ne "NULL" && [$found findITerm $pin] ne "NULL" && [[$found findITerm $pin] getNet] ne "NULL"} {
-        lappend blocked [[[$found findITerm $pin] getNet] getName]
-      }
-    }
-    if {$attempt == 3 || ![llength $blocked]} {
-      error "eco split: detailed route failed: $message"
-    }
-    puts "eco split: route attempt $attempt stopped, [llength $blocked] more nets to route again: $message"
-    destroy_wires $blocked
-  }
-  set drc [open $reports/eco_split_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-  if {$violations > 0} {
-    error "eco split: $violations routing violations left, see $reports/eco_split_drc.rpt"
-  }
+  eco_detailed_route eco_split
 }
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  error "eco split: $unrouted connected nets have no wires"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $reports/eco_split_antennas.txt
-write_db $::env(OUT)/eco_split.odb
-
-# Figures on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT)/eco_split.spef
-read_spef -corner slow $::env(OUT)/eco_split.spef
-read_spef -corner fast $::env(OUT)/eco_split.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_split_electrical_after.txt
+eco_finish eco_split
