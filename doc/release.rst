@@ -89,10 +89,14 @@ Open items
   +2.2 ps in flat timing.
 * The tile's fix stage and finish still read the constraints before the
   parasitics (finding 33); its sign-off passes with 12.0 ps of hold.
-* The two fix stages on the routed top (``eco`` and ``eco_split``) are not
-  merged into one, and each runs a detailed route of its own (about 80 and
-  70 minutes); the tile's and the top's make rules still repeat part of each
-  other.
+* The two fix stages on the routed top (``eco`` and ``eco_split``) stay
+  two stages, each with a detailed route of its own (about 80 and 70
+  minutes). Their shared part went into ``flow/eco_common.tcl`` after this
+  release (commit 3d7c4a2, runs/eco-common.rst), with the same databases;
+  the tile's and the top's make rules still repeat part of each other.
+* Continuous integration (``.ci/run`` on a clean clone with an empty home
+  folder) passed all 7 steps on commit 014b1cb, whose files differ from the
+  tag's only in two sentences of this note and the README.
 * The order of the top's chains does not weigh the wires from the scan
   ports (finding 23).
 * Flat timing disconnects the clock gates' SE pins, so those paths are

@@ -319,3 +319,13 @@ sign-off. Area is the placed cell area without taps and fill.
      - 0
      - 3,180
      - closing-run-2, handoff-2
+   * - fix stages with their shared part in flow/eco_common.tcl (work tree, copies of closing run 2)
+     - 3d7c4a2
+     - tile and top fix stages: databases byte-identical to closing run 2's; split round up to its route the same
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco-common
