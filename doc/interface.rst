@@ -24,7 +24,7 @@ All data ports are active high unless the name ends in ``_n``.
      - in
      - 1
      -
-     - core clock, 941 ps
+     - core clock, 941 ps; its period must not exceed that of ``ahb_hclk``
    * - ``core_rst_n``
      - in
      - 1
@@ -337,8 +337,9 @@ Counters
 ~~~~~~~~
 
 For each sector the crossbar adds the number of inner segments beyond six to
-INNER_DROPS, and the number of outer segments beyond six to OUTER_DROPS. A
-counter stops at 65535. A write to a counter clears it.
+INNER_DROPS, and the number of outer segments beyond six to OUTER_DROPS. The
+drops of a sector sampled at the input ports at core_clk edge n are counted
+at edge n+2. A counter stops at 65535. A write to a counter clears it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -358,8 +359,12 @@ cases below are where a transfer meets the hardware's own updates.
        earlier sector wholly under the old value.
    * - PARITY_STATUS clear and a new error in the same cycle
      - The bit stays set.
-   * - Counter clear and new drops in the same cycle
-     - The counter holds the new drops of that cycle.
+   * - Counter read or clear during traffic
+     - The read or clear is carried out at one core_clk edge r during the
+       transfer's wait states. A read returns the drops of the sectors
+       sampled at the input ports up to edge r-3. After a clear the counter
+       holds the drops of the sector sampled at edge r-2, and counts on from
+       there.
    * - Write to CTRL setting PARITY_CHECK_EN
      - Checking starts on the cycle after the write, so a register that is
        already bad sets its status bit one cycle after the write.
@@ -388,10 +393,12 @@ and acknowledge, each through a two-flop synchronizer, and ``ahb_hreadyout``
 stays low until the handshake has completed, request and acknowledge both
 low again. In functional mode, with the core running, a transfer takes 7
 wait states when every synchronizer resolves at its first edge, and at most
-11 otherwise. The first transfer after a fabric reset can take up to 3 more,
-because the bridge waits four cycles of its clock (ahb_hclk, or scan_clk0 in
-the test modes) after the reset before it raises a request, so that a late
-acknowledge of an abandoned request is never taken for the new one. Write
+11 otherwise, and the first transfer after a fabric reset up to 3 more. In
+capture a transfer takes 13 wait states, and the first after a fabric reset
+up to 4 more. The first transfer after a fabric reset waits because the
+bridge lets four cycles of its clock (ahb_hclk in functional mode, scan_clk0
+in the test modes) pass after the reset before it raises a request, so that
+a late acknowledge of an abandoned request is never taken for the new one. Write
 data and read data are held stable while the request or acknowledge is high.
 The request for a new transfer is raised only once the acknowledge of the
 previous one has been seen low.
@@ -428,8 +435,10 @@ ERROR, including one already in its wait states. After its own reset the
 core side accepts a request only once it has seen the request low, so no
 transfer is carried out twice. A write answered with OKAY has taken effect
 exactly once. A write answered with ERROR because of a core reset has taken
-effect once or not at all, since the window registers keep what they hold
-through the reset. A read answered with ERROR returns no data.
+effect once before the reset, or not at all. CTRL, PARITY_STATUS and the
+counters therefore end at their reset values either way, and only a window
+register, which keeps what it holds through the reset, can keep the write. A
+read answered with ERROR returns no data.
 
 The minimum length of ``core_rst_n`` is 16 ns (four ahb_hclk cycles) in
 functional mode. This covers the core synchronizer's three edges and lets
@@ -444,9 +453,18 @@ reset at every edge of the bridge's clock that samples it low, and the first
 edge that samples it high already accepts an address phase. Its minimum
 length is one cycle of that clock, ahb_hclk in functional mode and
 ``scan_clk0`` in the test modes. A fabric reset abandons any handshake under
-way: the request drops and the core side drops its acknowledge. A write
-whose request had reached the core has then taken effect once, and otherwise
-not at all. The core registers and the sector traffic are not affected.
+way: the request drops and the core side drops its acknowledge. The core
+registers and the sector traffic are not affected.
+
+The bridge raises the request of a transfer at the first edge of its clock
+after the edge that samples the address phase. For the first transfer after
+a fabric reset the request rises no earlier than the fourth edge after the
+first edge that samples ``ahb_hresetn`` high, and only once the previous
+transfer's acknowledge is seen low. A write that a fabric reset cuts short
+has taken effect once if the first edge that samples ``ahb_hresetn`` low
+comes after the edge that raised its request, and not at all otherwise.
+These edges are of ``ahb_hclk`` in functional mode and of ``scan_clk0`` in
+capture.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -624,6 +642,9 @@ Modes
      - scan_clk0
      - scan_clk0
      - scan_clk0
+
+In functional mode the scan clocks may run or stay low: the clock
+multiplexers are static, so running scan clocks have no effect.
 
 ``test_mode`` and ``scan_en`` are static within a mode. The test controller
 changes them only between modes, and at least one scan clock period (5 ns)
