@@ -63,6 +63,11 @@ reason = "the window index has two bits for N_WINDOWS up to 3, and bit 1 stays 0
 
 # The shift variant, whose bench runs the 5 ns scan clock:
 # signoff run signoff/spm_tile.toml -D variant=shift -D "workload=test=shift,seed=4 +period_ns=5" -D power_mode=shift
+# Power is averaged over the window of the workload's defining activity, which
+# the bench prints: full traffic in the functional workload, the shift loop in
+# the shift workload
 [power]
 mode = "$power_mode"
 workload = "$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -126,12 +126,17 @@ report = "$tile_report"
 
 # The shift variant: signoff run signoff/spm_top.toml -D variant=shift -D workload=test=shift,seed=2 -D power_mode=shift
 #   -D tile_report=build/so_tile_shift/report.json
+# Power is averaged over the window of the workload's defining activity, which
+# the bench prints: full traffic in the functional workload, the shift loop in
+# the shift workload
 # Sources are the feed points on the M9 straps under each 20 um bump of the 50 um checkerboard.
 # The lists are generated: flow/spm_top_pdn.tcl writes them to build/spm_top/bump_sources.toml
 # and scripts/update_sources.py copies them here.
 [power]
 mode = "$power_mode"
 workload = "$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [
   ["M9", 28.540, 15.900], ["M9", 28.540, 17.900], ["M9", 28.540, 19.900], ["M9", 28.540, 21.900],
   ["M9", 28.540, 23.900], ["M9", 28.540, 25.900], ["M9", 28.540, 27.900], ["M9", 28.540, 29.900],

@@ -238,11 +238,17 @@ module spm_tile_tb;
 
   // Tests
 
+  // Power windows: sign-off averages the workload's power between the times
+  // that power_from_ns and power_to_ns give
   task automatic test_workload();
     reset_for(3);
     stimulus = STIM_FULL;
     renew_windows = 1'b1;
-    cycles(2000);
+    // full traffic, from the first match of a full sector on
+    cycles(LATENCY);
+    $display("FIGURE power_from_ns %0.3f", $realtime);
+    cycles(2000 - LATENCY);
+    $display("FIGURE power_to_ns %0.3f", $realtime);
     $display("FIGURE cycles 2000");
   endtask
 
@@ -343,10 +349,13 @@ module spm_tile_tb;
     @(negedge clk);
     scan_en = 1'b1;
     first_reset_edge = -1;
+    // the shift workload's power window: the shift loop alone
+    $display("FIGURE power_from_ns %0.3f", $realtime);
     for (int k = 0; k < 300; k++) begin
       scan_in = 4'($urandom);
       @(negedge clk);
     end
+    $display("FIGURE power_to_ns %0.3f", $realtime);
     scan_en = 1'b0;
     check_enable = 1'b1;
     reset_for(2);

@@ -829,7 +829,10 @@ module spm_top_tb;
     start_compared = compared_live;
     t_start = $realtime;
     cycles = 2500;
+    // the functional workload's power window: full traffic alone
+    $display("FIGURE power_from_ns %0.3f", t_start);
     core_cycles(cycles);
+    $display("FIGURE power_to_ns %0.3f", $realtime);
     measured_period = ($realtime - t_start) / cycles;
     rate = real'(compared_live - start_compared) / cycles;
     $display("FIGURE sectors_per_crossing %0.2f", rate * 25.0 / measured_period);
@@ -1131,12 +1134,15 @@ module spm_top_tb;
     #(1.0);
     scan_run = 1'b1;
 
-    // new chain data halfway between the edges of neighbouring phases
+    // new chain data halfway between the edges of neighbouring phases;
+    // the shift workload's power window is this loop alone
     #(SCAN_PERIOD / 8);
+    $display("FIGURE power_from_ns %0.3f", $realtime);
     for (int step = 0; step < 4 * 240; step++) begin
       scan_in = {$urandom, $urandom};
       #(SCAN_PERIOD / 4);
     end
+    $display("FIGURE power_to_ns %0.3f", $realtime);
     scan_run = 1'b0;
     #(10.0);
     scan_en = 1'b0;
