@@ -82,40 +82,40 @@ proc eco_changed_nets {before} {
   return $changed
 }
 
-# Detailed route of the nets without wires. The router can stop on a pin
-# without an access point (DRT-1231) on a net that was not touched. That
-# net's wires are taken out too and the route runs again, at most three
-# times. The error names only its number, so the pins are read from the
-# router's own lines, which are copied into a string as they are logged.
-# Any violation left fails the stage.
+# Detailed route of the nets without wires. The repaired database is written
+# first. The router can stop on a pin without an access point (DRT-1231). In
+# closing run 3 the top's fix stage stopped so on a flop's D pin beside a
+# scan-enable net that the repair had buffered. Routing that pin's net, its
+# neighbours and 2,581 nets around the repair again stopped on the same pin,
+# and each retry in the same session began 3,673 violations worse. So the
+# stage writes the pins to STAGE_reroute.txt and stops, and flow/fix_stage.sh
+# routes the repaired database again from its guides in a new session
+# (flow/eco_reroute.tcl). Any violation left fails the stage.
 proc eco_detailed_route {stage} {
-  set block [ord::get_db_block]
   set reports $::env(REPORTS)
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$::env(DETAIL_ROUTE_ARGS)} message]
-    set lines [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  write_db $::env(OUT)/${stage}_repaired.odb
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$::env(DETAIL_ROUTE_ARGS)} message]
+  set lines [utl::teeStringEnd]
+  if {$failed} {
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $lines]]
+    if {[llength $pins]} {
+      set marker [open $::env(OUT)/${stage}_reroute.txt w]
+      puts $marker [join $pins "\n"]
+      close $marker
     }
-    set blocked {}
-    foreach {match inst pin} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $lines] {
-      set found [$block findInst $inst]
-      if {$found ne "NULL" && [$found findITerm $pin] ne "NULL" && [[$found findITerm $pin] getNet] ne "NULL"} {
-        lappend blocked [[[$found findITerm $pin] getNet] getName]
-      }
-    }
-    if {$attempt == 3 || ![llength $blocked]} {
-      error "$stage: detailed route failed: $message"
-    }
-    puts "$stage: route attempt $attempt stopped, [llength $blocked] more nets to route again: $message"
-    eco_destroy_wires $blocked
+    error "$stage: detailed route failed: $message"
   }
-  set drc [open $reports/${stage}_drc.rpt]
+  eco_route_violations $stage
+}
+
+# Violations in the router's report fail the stage
+proc eco_route_violations {stage} {
+  set drc [open $::env(REPORTS)/${stage}_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $drc]]
   close $drc
   if {$violations > 0} {
-    error "$stage: $violations routing violations left, see $reports/${stage}_drc.rpt"
+    error "$stage: $violations routing violations left, see $::env(REPORTS)/${stage}_drc.rpt"
   }
 }
 

@@ -33,8 +33,11 @@ endef
 # A fix round on a routed database: its stamp takes in the parasitics extracted
 # from that database and the fix stages' shared procedures (flow/eco_common.tcl).
 # fix_rules OUT,STAGE,FROM,SCRIPT,SDC_FILES,VARIABLES,COMMAND; the stage runs
-# COMMAND flow/SCRIPT on FROM.odb and FROM.spef
-fix_rules = $(call stage_rules,$(1),$(2),$(1)/$(3).odb,$(1)/$(3).spef flow/load.tcl flow/$(4) flow/eco_common.tcl $(5),$(6),$(7) flow/$(4))
+# COMMAND flow/SCRIPT on FROM.odb and FROM.spef through flow/fix_stage.sh, which
+# routes the repaired database again in a new session (flow/eco_reroute.tcl)
+# where the stage's own route stopped on a pin without an access point
+fix_rules = $(call stage_rules,$(1),$(2),$(1)/$(3).odb,$(1)/$(3).spef flow/load.tcl flow/$(4) flow/eco_common.tcl \
+  flow/fix_stage.sh flow/eco_reroute.tcl $(5),$(6),flow/fix_stage.sh $(1) $(2) flow/$(4) $(7))
 
 # Stream of a finished level from its DEF with the kit's layer map and the cells'
 # GDS. The .lyt finds its LEFs relative to the DEF's folder.
