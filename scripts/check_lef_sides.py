@@ -32,10 +32,11 @@ RULES = {
         ("cand_valid[*]", "east", None),
         ("cand_data[*]", "east", None),
         ("ahb_*", "south", None),
-        # The specification gives the clock ports no edge. The floorplan brings
-        # them in on the west edge at the channel, where the clock muxes sit.
+        # The specification puts test on the south edge, the scan clocks with
+        # it. It gives core_clk no edge; the floorplan brings it in on the
+        # west edge at the channel, where the clock muxes sit.
         ("core_clk", "west", "channel"),
-        ("scan_clk?", "west", "channel"),
+        ("scan_clk?", "south", None),
         ("core_rst_n", "south", None),
         ("test_mode", "south", None),
         ("scan_en", "south", None),

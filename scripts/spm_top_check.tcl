@@ -92,7 +92,7 @@ proc side {bterm} {
 set rules {
   seg_* west
   core_clk west
-  scan_clk* west
+  scan_clk* south
   cand_* east
   ahb_* south
   core_rst_n south
