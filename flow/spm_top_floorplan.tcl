@@ -244,8 +244,9 @@ foreach inst [$block getInsts] {
 }
 
 # Pins
-# Segments spread over the whole west edge, with the clocks at the channel's height where
-# the muxes are; candidates over the east edge; AHB, test and scan on the south edge
+# Segments spread over the whole west edge, with core_clk at the channel's height where
+# the muxes are; candidates over the east edge; AHB, test, scan and the scan clocks on
+# the south edge, as the specification places them
 proc track {value offset pitch} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
@@ -276,7 +277,7 @@ for {set slot 0} {$slot < 16} {incr slot} {
 }
 set clock_band 3.0
 spread [lrange $segments 0 263] west 0.5 [expr {$channel_middle - $clock_band}]
-spread {scan_clk0 scan_clk1 core_clk scan_clk2 scan_clk3} west [expr {$channel_middle - 1.0}] [expr {$channel_middle + 1.0}]
+spread {core_clk} west [expr {$channel_middle - 1.0}] [expr {$channel_middle + 1.0}]
 spread [lrange $segments 264 end] west [expr {$channel_middle + $clock_band}] [expr {$die_height - 0.5}]
 
 set candidates {}
@@ -317,6 +318,11 @@ foreach {bus width} {ahb_haddr 12 ahb_htrans 2 ahb_hsize 3 ahb_hwdata 32 ahb_hrd
   }
 }
 spread $ahb south [expr {$die_width / 2.0 - 12.0}] [expr {$die_width / 2.0 + 12.0}]
+
+# The scan clocks beside the AHB pins, under the core mux at the channel's centre and by
+# the fabric mux in the south strip: scan_clk0 reaches both and, in capture, all four
+# pair muxes, which then lie 100 to 140 um away on either side
+spread {scan_clk0 scan_clk1 scan_clk2 scan_clk3} south [expr {$die_width / 2.0 + 13.0}] [expr {$die_width / 2.0 + 15.0}]
 
 # Scan flops replace the plain ones before the grid is built
 source flow/spm_top_scan.tcl
