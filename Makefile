@@ -34,8 +34,9 @@ clean-tile:
 # step and fails at the end if any step failed.
 .PHONY: signoff own-checks
 ifndef LEVEL
-# The tile comes first; its two sign-offs then run one after the other on four
-# threads beside the top's flow on eight, and the top's two side by side.
+# The tile comes first; its two sign-offs then run one after the other on one
+# thread beside the top's flow (eight threads, fourteen from detailed routing
+# on), and the top's two side by side.
 signoff:
 	status=0; \
 	$(MAKE) -k tile-views || status=1; \
@@ -47,7 +48,7 @@ signoff:
 .PHONY: tile-signoffs
 # Serial under the caller's -j2, so that the top's flow keeps the second job
 tile-signoffs:
-	$(MAKE) -j1 -k tile-signoff tile-signoff-shift
+	$(MAKE) -j1 -k SIGNOFF_THREADS=1 tile-signoff tile-signoff-shift
 
 own-checks:
 	$(MAKE) -k -j3 top-own-checks scan-checks

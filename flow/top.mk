@@ -160,10 +160,11 @@ $(eval $(call stage_rules,$(TOP_BUILD),groute,$(TOP_BUILD)/cts.odb,\
 # Fill and detailed route, by the tile's script
 top-droute: $(TOP_BUILD)/droute.odb
 
-# Detailed routing and the fix stages have a thread count of their own: eleven,
-# beside the tile's sign-off runs on four under make signoff (on eight, the
-# top's detailed route took 185 minutes in closing run 1)
-TOP_DROUTE_THREADS := 11
+# Detailed routing and the fix stages have a thread count of their own:
+# fourteen, beside the tile's sign-off runs on one under make signoff (on
+# eight, the top's detailed route took 185 minutes in closing run 1, on eleven
+# 104 minutes in closing run 2)
+TOP_DROUTE_THREADS := 14
 TOP_DROUTE_ENV = $(TOP_STAGE_ENV) NUM_CORES=$(TOP_DROUTE_THREADS) BACK_END_THREADS=$(TOP_DROUTE_THREADS)
 
 $(eval $(call stage_rules,$(TOP_BUILD),droute,$(TOP_BUILD)/groute.odb,flow/load.tcl flow/detail_route.tcl,\
