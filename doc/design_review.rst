@@ -9,7 +9,9 @@ second reading of the plan. Findings from our own work follow them.
 Findings 22 to 24 came from a review of the top's chain ordering, and 25 to
 28 from a review of the test-mode reset change, and 29 to 32 from a review
 of the top's power grid, each made with only the requirements, the
-specification and the change at hand.
+specification and the change at hand. Findings 35 and 36 came from a
+reading of the sign-off's power windows and of the pin sides against the
+requirements.
 
 The "Status" column says whether the covering test or run has been done.
 
@@ -411,3 +413,36 @@ The "Status" column says whether the covering test or run has been done.
      - Three runs of ``make top-synth`` into scratch folders give the same
        netlist, and closing run 3's clean build gave it again byte for byte.
      - fixed
+   * - 35
+     - The shift workload's power and drop were averaged over the whole shift
+       test of the bench, which is mostly functional traffic, capture and
+       resets (about 42% of the tile's cycles shift), and the top's
+       functional peak over a test of which about 1,000 of 3,500 core cycles
+       have an idle datapath. The figures labelled shift (tile 5.30 mW, top
+       45.6 mW) therefore measured a mix.
+     - moderate
+     - The benches print ``power_from_ns`` and ``power_to_ns`` around each
+       workload's defining activity: the shift loop at both levels, full
+       traffic in the functional tests. Sign-off's power takes that window
+       (commit 3384f1b). The top's shift run takes each tile's power from the
+       tile's shift run, which is now shift alone.
+     - Sign-off power and IR of both levels in both workloads.
+     - open; the tile's shift window reads 5.89 mW (closing run 4,
+       517.5 to 2017.5 ns of the 3,532.5 ns run); the top waits for its new
+       layout
+   * - 36
+     - The floorplan put ``scan_clk0`` to ``scan_clk3`` on the west edge,
+       beside ``core_clk`` and among the 512 segment pins, where the
+       requirement puts test on the south edge. The chip would have had to
+       route the four test-controller phases across the segment bus, and
+       the phase-offset target, which counts from the block's own pins, does
+       not show that cost. The floorplan check required the west edge.
+     - moderate
+     - The floorplan check asks for the south edge (commit 17997df; it fails
+       on the old floorplan). The pins stand on the south edge just east of
+       the AHB-Lite pins (commit 9874ed0).
+     - Floorplan check of the placed top; clock skew and shift phase
+       offsets through the hierarchy (flat timing) and sign-off on the new
+       layout.
+     - open; the floorplan check passes on closing run 4's floorplan, and
+       the routed top is still to come

@@ -1,0 +1,115 @@
+Closing run 4: the scan clocks on the south edge and the workloads' power windows
+================================================================================
+
+The machine had been replaced, so ``build/`` was empty. This run builds
+both levels from committed files for the two changes of design review
+findings 35 and 36: each workload's power is taken over its defining
+activity alone, and the four scan clock pins stand on the south edge. It
+was started at 2026-12-25 13:11 UTC as ``make tile-views`` from commit
+886fe6e and went on as ``make signoff`` from commit e9258db at 14:59, on the
+saved stages. It is therefore not one uninterrupted ``make signoff``.
+
+This machine is slower than closing run 2's (Intel Xeon at 2.0 GHz): the
+tile's detailed route took 75 minutes against 40, with the same violations
+after each iteration.
+
+Commits while the tile was built, and what they did to its stages:
+
+* 3384f1b, power windows: benches and sign-off configurations only.
+* 8cbf712, the fix stages run through ``flow/fix_stage.sh``: the tile's fix
+  stage was stamped anew and ran again, and wrote a database byte for byte
+  equal to the one before (MD5 534c26ba), so finish, stream and views did
+  not run again.
+* 17997df and 9874ed0, the floorplan check's pin rule and the top's pins;
+  e9258db, the top's detailed route and fix stages on fourteen threads and
+  the tile's sign-off runs beside them on one.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (flow's own timing)
+   * - synthesis, floorplan to placement
+     - 143 s, 346 s (placement 231 s)
+     -
+   * - clock tree, global route
+     - 126 s, 363 s
+     -
+   * - detailed route
+     - 75.1 min (14.4 GB)
+     - 12,056 violations after the first pass, then 2,368, 1,793, 42, 5, 5
+       and 0, as in closing runs 2 and 3
+   * - fix on the routed database, finish, stream, views
+     - 102 s, 69 s, 8 s, 93 s
+     - setup -11.3 ps before, 58 cells moved to SLVT; setup +3.2 ps, hold
+       +12.8 ps; no net routed again
+
+The tile's figures equal closing run 2's.
+
+Power window, tried on the tile's final netlist before its sign-off
+(``signoff run signoff/spm_tile.toml`` with the shift variant's settings,
+``--only power``):
+
+.. code-block:: text
+
+   note: activity is counted from 517.5 to 2017.5 ns of the run's 3532.5
+   figures: power_mw=5.8858
+
+Top
+---
+
+The top's synthesis gave 2,266.6 um2 of cells, as in closing run 3.
+
+The floorplan check with the new pin rule (commit 17997df) was run on the
+top's floorplan with the pins as they stood (``make top-check
+TOP_CHECK_ODB=build/spm_top/floorplan.odb``) and failed on the four scan
+clocks:
+
+.. code-block:: text
+
+   FAIL: 898 ports on their edges {scan_clk0 (west, wanted south)} {scan_clk1 (west, wanted south)} {scan_clk2 (west, wanted south)} {scan_clk3 (west, wanted south)}
+
+The chain checks of that run failed too, because the chains are stitched
+only at placement. With the pins moved (commit 9874ed0) the pin rule passes
+on the floorplan (``pass: 898 ports on their edges``), with ``scan_clk0`` to
+``scan_clk3`` at x = 209.196, 209.724, 210.204 and 210.732 um on the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (flow's own timing)
+   * - floorplan, placement
+     - 19 s, 136 s
+     - 16,301 cells, 2,745.6 um2, 4,369 flops, 1,949 buffers; setup +10.4 ps
+       at SS, as in closing run 3
+   * - clock tree
+     - 344 s
+     - core_clk skew 67.3 ps at SS after the padding, 1,179 hold buffers
+       (3.84%), as in closing run 3. The tree builder skips ``scan_clk1`` to
+       ``scan_clk3``, each with one sink (its phase mux), and builds one for
+       ``scan_clk0`` (six sinks). Phases 1 to 3 reach their tiles -7.5,
+       -2.1 and -11.4 ps from ``scan_clk0`` at tiles 0 and 4 at SS, and
+       +3.4, +2.1 and +8.6 ps at FF; ``scan_clk0`` skew 70.2 ps at SS
+   * - global route
+     - 542 s
+     - overflow 0; setup -11.3 ps (TNS -119.8 ps), hold +4.0 ps; core_clk
+       skew 77.9 ps at SS; ``scan_clk0`` 68.6 ps; 19,508 cells, 3,166.7 um2,
+       hold buffers 1,345 (4.33%), SLVT 0.6% of cells
+
+The placement and the clock tree repeat closing run 3's figures: the
+placer and the tree builder's core tree do not see the scan clock pins,
+which reach only the muxes that the floorplan places. From global route on
+the run differs. Its 13 setup misses are all from ``inner_drops[0]_reg`` to
+``u_config_regs.inner_count[*]_reg``: the launching register is clocked at
+658.0 ps and the counter's registers at 578.4 ps, so the path loses 80 ps
+to skew. Overflow is 0 and the miss is 1.2% of the period. Detailed
+routing moved setup by +23.5 ps in closing run 2 and by -46.6 ps in closing
+run 3, whose fix stage then took it from -35.6 to +9.3 ps, so the run went
+on to detailed routing.
