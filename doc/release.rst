@@ -78,6 +78,14 @@ four-state reset simulation. ``make handoff`` passed (runs/handoff-2.rst).
 Open items
 ----------
 
+* Two departures from the requirements were found in this release after
+  it was made (Design review, findings 35 and 36). Its shift-workload
+  power and drop average the bench's whole shift test, which is mostly
+  functional traffic, so its shift figures (tile 5.30 mW, top 45.6 mW)
+  measure a mix; on the shift loop alone the tile reads 5.89 mW (closing
+  run 4). Its four scan clock pins stand on the west edge, where the
+  requirements put test on the south. Both are fixed in the flow after
+  this release; a top with them has not yet been signed off.
 * Not one uninterrupted run, as told above. The top's synthesis does not
   give the same netlist from run to run (Design review, finding 34), so a
   rebuild gives a top that differs in detail from this release's, and whose

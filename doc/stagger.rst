@@ -201,11 +201,16 @@ latest.
 Power in shift
 --------------
 
-In closing run 2 the tile draws 5.30 mW in the shift workload against 25.57
-mW in the functional one, and its static drop is 0.04% against 0.19%. The
-top draws 45.6 mW in the shift workload against 220.3 mW, and reads 0.20%
-on VDD and 0.21% on VSS against 0.92% and 1.00% in the functional workload. The figures of both workloads are tabled in the
-Integration notes, section "Results".
+Sign-off takes each workload's power over its defining activity: in shift,
+the shift loop of the bench alone. On that window the tile draws 5.89 mW in
+the shift workload against 25.64 mW in the functional one, and its static
+drop is 0.04% against 0.19% (closing run 4). The top of release 1.0 reads
+45.6 mW in shift against 220.3 mW, and 0.20% on VDD and 0.21% on VSS
+against 0.92% and 1.00%, but those figures average the whole shift test,
+which is mostly functional traffic, capture and resets (design review,
+finding 35); its figures on the shift loop alone come with its next layout.
+The figures of both workloads are tabled in the Integration notes, section
+"Results".
 
 The stagger does not change these figures. Sign-off's drop is static, from
 the mean power over the workload, and spreading the edges leaves the mean

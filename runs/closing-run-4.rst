@@ -113,3 +113,54 @@ to skew. Overflow is 0 and the miss is 1.2% of the period. Detailed
 routing moved setup by +23.5 ps in closing run 2 and by -46.6 ps in closing
 run 3, whose fix stage then took it from -35.6 to +9.3 ps, so the run went
 on to detailed routing.
+
+Tile sign-off
+-------------
+
+``make signoff`` ran the tile's two sign-offs one after the other on one
+thread each, beside the top's flow, with ``--record``: the functional one
+14:59 to 16:39, the shift one 16:39 to 18:00.
+
+.. code-block:: text
+
+   SIGNOFF PASS spm_tile-func: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS spm_tile-shift: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power window (ns)
+     - Power
+     - Drop VDD / VSS
+     - Closing run 2 (whole test)
+   * - functional
+     - 8.94 to 1,885.29 of 1,885.29
+     - 25.64 mW
+     - 0.19% / 0.19% (1.31 / 1.36 mV)
+     - 25.57 mW, 0.19% / 0.19%
+   * - shift
+     - 517.5 to 2,017.5 of 3,532.5
+     - 5.89 mW
+     - 0.04% / 0.04% (0.26 / 0.28 mV)
+     - 5.30 mW, 0.04% / 0.04%
+
+Setup +3.2 ps at SS and hold +12.0 ps (TT) in every mode, as in closing run
+2. The shift workload's power on the shift loop alone is 11% above the
+figure over the whole test; the drop stays far under the tile's 0.3%. In
+runs/signoff.csv the ``bench_power_from_ns`` and ``bench_power_to_ns``
+figures come from the bench's runs at the core period, not from the power
+run, whose window is the one in the table.
+
+Top detailed route and fix stage
+--------------------------------
+
+Detailed routing took 158 minutes on fourteen threads (27.3 GB) and ended
+with no violation: 12,987 violations after the first pass, then 3,521,
+2,525, 213, 7, 1, 1 and 0 after the 7th iteration.
+
+On the routed parasitics the fix stage read setup +9.7 ps and hold -15.5 ps
+before its repair (closing run 2: +34.0 and -19.6 ps; closing run 3: -35.6
+and -6.1 ps). It resized 236 drivers for slew and capacitance, moved no cell
+to SLVT for setup, and read setup +9.7 ps and hold +4.0 ps after the repair,
+with 119 cells added and 463 nets to be routed again.

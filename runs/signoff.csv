@@ -1,5 +1,7 @@
 name,figure,value
 spm_tile-func,bench_cycles,2000
+spm_tile-func,bench_power_from_ns,8.94
+spm_tile-func,bench_power_to_ns,1885.29
 spm_tile-func,cell_area_um2,4446.14
 spm_tile-func,core_area_um2,6473.81
 spm_tile-func,die_area_um2,6826.06
@@ -7,12 +9,14 @@ spm_tile-func,excepted_endpoints,0
 spm_tile-func,exceptions,3
 spm_tile-func,hold_slack_ns,0.012021
 spm_tile-func,period_ns,0.941
-spm_tile-func,power_mw,25.5712
+spm_tile-func,power_mw,25.6398
 spm_tile-func,setup_slack_ns,0.003204
 spm_tile-func,synth_cells,29482
 spm_tile-func,timed_endpoints,19725
 spm_tile-func,wire_length_um,186554
 spm_tile-shift,bench_cycles,2000
+spm_tile-shift,bench_power_from_ns,97.394
+spm_tile-shift,bench_power_to_ns,379.694
 spm_tile-shift,cell_area_um2,4446.14
 spm_tile-shift,core_area_um2,6473.81
 spm_tile-shift,die_area_um2,6826.06
@@ -20,7 +24,7 @@ spm_tile-shift,excepted_endpoints,0
 spm_tile-shift,exceptions,3
 spm_tile-shift,hold_slack_ns,0.012021
 spm_tile-shift,period_ns,0.941
-spm_tile-shift,power_mw,5.2977
+spm_tile-shift,power_mw,5.88583
 spm_tile-shift,setup_slack_ns,0.003204
 spm_tile-shift,synth_cells,29482
 spm_tile-shift,timed_endpoints,19725

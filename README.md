@@ -11,7 +11,9 @@ shift phases and clock gating.
 
 ![Routed top: eight tiles in two rows, upper row mirrored](runs/spm_top_route.png)
 
-**Status: both levels are signed off in both workloads.** Closing run 2
+**Status: release 1.0 is signed off at both levels in both workloads; two
+departures from the requirements found in it since are fixed in the flow,
+and the top is not yet signed off with them.** Closing run 2
 (runs/closing-run-2.rst) built the block with `make signoff` from committed
 files on an empty build folder, started at commit fdd0540. It gave the tile
 SIGNOFF PASS in the functional and the shift workload. Its top missed hold
@@ -26,14 +28,28 @@ SIGNOFF PASS at both levels in both workloads (tile 28 checks, top 30, runs/clos
 **RTL freeze: commit 734daee**, with 100% line and branch coverage at both
 levels.
 
-What is not shown by this run: it is not one uninterrupted `make signoff`.
-Closing run 3 (runs/closing-run-3.rst) tried that from a clean checkout
-after the top's synthesis was made to repeat (design review finding 34). Its
-tile passed sign-off again with the same figures, but the detailed route of
-the top's first fix stage stopped on a pin without an access point, and the
-run was stopped. Two tests that routed more nets again around the repair
-did not cure that on the same database, so the fix stage's route is open,
-and an uninterrupted run is still to be made. The skew of
+The two departures (design review, findings 35 and 36): release 1.0's
+shift-workload power and drop are averaged over the bench's whole shift
+test, which is mostly functional traffic, capture and resets, so its shift
+figures measure a mix; and its four scan clock pins stand on the west edge,
+where the requirements put test on the south. Each workload's power is now
+taken over its defining activity alone (commit 3384f1b), and the scan clock
+pins stand on the south edge (commit 9874ed0). Closing run 4
+(runs/closing-run-4.rst) builds both levels with these changes from an
+empty build folder. Its tile gives SIGNOFF PASS in both workloads, with the
+same layout and timing as release 1.0 and the windowed power (shift 5.89
+mW, 0.04% of drop). Its top was routed with no violation and was in its
+first fix stage when this was written, so the top has no sign-off with the
+new pins and windows yet. Until it has, the top's figures below are release
+1.0's.
+
+What is not shown: no run has yet been one uninterrupted `make signoff`.
+Closing run 3 (runs/closing-run-3.rst) tried that, and the detailed route
+of the top's first fix stage stopped on a pin without an access point. The
+fix stages now route their repaired database again in a new session when
+that happens (commit 8cbf712); that path has not yet run on such a stop.
+On the machine of closing run 4 the whole run takes longer than a session
+(the top's detailed route took 158 minutes on fourteen threads). The skew of
 `scan_clk0` in capture at SS is 96.5 ps against 100 ps, less than the 10 ps
 of margin that the project aims to keep on skew (runs/top-skew-diagnosis.rst).
 doc/release.rst lists these and the other open items.
@@ -55,7 +71,7 @@ finish and views from commit 86ff692), unless the row says otherwise.
 | Shift phase offsets at the tiles (own check) | within 100 ps of nominal | +39.8, +35.6, +39.8 ps at SS; -2.2, +3.5, +10.5 ps at FF | closing run 2 |
 | Hold buffers, all modes (own check) | under 8% of cell area | block 3.35% (tiles counted eight times); tile 3.23%, top 4.69% | closing run 2 |
 | SLVT share (own check) | at most 32% of cells | tile 21.1%, top 1.0% | closing run 2 |
-| Static IR drop at workload power (sign-off) | tile 0.3%, top 2.1% | tile: VDD 0.19% / VSS 0.19% func (25.57 mW), 0.04% / 0.04% shift (5.30 mW); top: VDD 0.92% / VSS 1.00% func (220.3 mW), 0.20% / 0.21% shift (45.6 mW); pictures runs/spm_top_func_ir.png, runs/spm_top_shift_ir.png | closing run 2 |
+| Static IR drop at workload power (sign-off) | tile 0.3%, top 2.1% | tile, power over each workload's defining activity: VDD 0.19% / VSS 0.19% func (25.64 mW), 0.04% / 0.04% shift (5.89 mW). Top, power over the whole test of each workload (release 1.0, finding 35): VDD 0.92% / VSS 1.00% func (220.3 mW), 0.20% / 0.21% shift (45.6 mW); pictures runs/spm_top_func_ir.png, runs/spm_top_shift_ir.png | tile: closing run 4; top: closing run 2 |
 | Channels between tiles (own check) | at most 10 um | 4.212 um between columns, 4.320 um between rows | closing run 2 |
 | Scan chains (own checks) | one phase group each, lengths within 10% | tile 4 x 749; top 32 x 749 in the tiles and 6 of 714 to 741; shift simulation passes through all 4 tile chains and all 38 top chains | closing run 2 |
 | DRC and LVS, top (sign-off) | clean | DRC passes on 160 of 800 windows (the check's own draw), LVS passes (the kit has no LVS deck; metal traced to pins) | closing run 2 |
@@ -103,7 +119,7 @@ redone only when the content of its inputs changes.
 | `make top-place`, `top-cts`, `top-groute`, `top-droute`, `top-eco`, `top-eco-split`, `top-gds`, `top-views` | the top up to that stage, and its hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC); it builds the tile's views first, or takes those of `TILE_BUILD=...` |
 | `make top-signoff`, `make top-signoff-shift` | full sign-off of the top, functional and shift workload |
 | `make own-checks` | flat timing with skew and shift phases, hold-buffer and SLVT shares, channels, IR pictures, scan shift simulation and chain structure at both levels, four-state reset simulation |
-| `make signoff` | all of the above from the sources, both levels. In closing run 2 (15 cores) the tile took 52 minutes to its views, and the top 4.4 hours more to its views: detailed routing 104 minutes and the two fix stages 82 and 69 to 75 minutes, each with a detailed route of its own; then about 35 minutes of sign-off and 12 of own checks |
+| `make signoff` | all of the above from the sources, both levels. In closing run 2 (15 cores) the tile took 52 minutes to its views, and the top 4.4 hours more to its views: detailed routing 104 minutes and the two fix stages 82 and 69 to 75 minutes, each with a detailed route of its own; then about 35 minutes of sign-off and 12 of own checks. On the slower machine of closing run 4 the tile took 97 minutes to its views, its two sign-off runs on one thread each 100 and 81 minutes beside the top, and the top's detailed route 158 minutes on fourteen threads |
 | `make handoff` | copies the hand-off views of both levels into `build/handoff/` with a manifest (runs/handoff-2.rst) |
 | `make tile-early`, `make top-early`, `make top-early-synth` | early sign-off of the constraints and taps |
 | `make tile-check-floorplan`, `make top-check` | floorplan and scan targets of the placed levels |
