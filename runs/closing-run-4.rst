@@ -164,3 +164,51 @@ before its repair (closing run 2: +34.0 and -19.6 ps; closing run 3: -35.6
 and -6.1 ps). It resized 236 drivers for slew and capacitance, moved no cell
 to SLVT for setup, and read setup +9.7 ps and hold +4.0 ps after the repair,
 with 119 cells added and 463 nets to be routed again.
+
+The fix stage's detailed route was still in its first iteration at 18:40.
+
+Early reading through the hierarchy, before the fix stages
+-----------------------------------------------------------
+
+To see the new scan clock pins' effect before the run ends, the own flat
+timing check (``make -j1 -k top-flat`` with ``CHECK_TOP_NETLIST`` and
+``CHECK_TOP_SPEF`` set) ran on a netlist written from the top's
+``droute.odb`` and on ``droute.spef``, with the tile's final netlist and
+SPEF, into a folder outside the build. This is the routed top before its
+fix stages, so hold is not yet repaired there; the flow's own reading of
+hold at FF at that point was -15.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the fix stages, closing run 4
+     - Release 1.0 (closing run 2, final)
+   * - core_clk skew, SS / FF
+     - 74.8 / 65.7 ps
+     - 82.2 / 62.4 ps
+   * - scan_clk0 skew at SS, shift / capture
+     - 73.9 / 73.9 ps
+     - 82.2 / 96.5 ps
+   * - phase offsets of phases 1 to 3 from nominal, SS
+     - +41.2, +21.5, +23.0 ps
+     - +39.8, +35.6, +39.8 ps
+   * - phase offsets of phases 1 to 3 from nominal, FF
+     - +27.0, +11.6, +15.4 ps
+     - -2.2, +3.5, +10.5 ps
+   * - setup, func SS
+     - +5.0 ps
+     - +5.0 ps
+   * - hold, worst, FF
+     - -12.8 ps (shift and capture; func -1.5 ps)
+     - +1.7 ps (func), +2.1 ps (shift and capture)
+
+With the scan clocks entering from the south by the core mux, the skew of
+``scan_clk0`` in capture reads 73.9 ps against the limit of 100 ps, where
+the release read 96.5 ps, and the phase offsets stay within 42 ps of
+nominal. The worst hold misses at FF are from tile 4's ranking registers
+to the top's ranking stage (``u_tile4/g_rank[5].u_rank.match_10[5]_reg`` to
+``u_ranking.slice_score[4][30]_reg``, -12.8 ps, and -7.4 ps on a second
+bit) and three paths in the crossbar and the configuration registers
+(-1.5 to -0.1 ps). Whether the fix stages' hold repair, which times the
+tiles by their views, clears them is for the final flat run to show.
