@@ -379,3 +379,33 @@ sign-off. Area is the placed cell area without taps and fill.
      - 
      - 
      - closing-run-3
+   * - closing run 4, tile (slower machine), sign-off in both workloads with the power windows
+     - 886fe6e to e9258db
+     - SIGNOFF PASS func and shift; shift 5.89 mW, 0.04%
+     - +3.2
+     - 
+     - +12.0
+     - 0
+     - 0
+     - 
+     - closing-run-4
+   * - closing run 4, top with the scan clocks on the south edge, global route
+     - e9258db
+     - global route
+     - -11.3
+     - -119.8
+     - +4.0
+     - 0
+     - 
+     - 3,166.7
+     - closing-run-4
+   * - closing run 4, top, detailed route and first fix stage
+     - e9258db
+     - detailed route, 0 violations; fix stage read +9.7 / -15.5 before repair, +9.7 / +4.0 after; its route still running at the stop
+     - +9.7
+     - 
+     - +4.0
+     - 
+     - 0
+     - 
+     - closing-run-4
