@@ -381,10 +381,10 @@ sign-off. Area is the placed cell area without taps and fill.
      - closing-run-3
    * - closing run 4, tile (slower machine), sign-off in both workloads with the power windows
      - 886fe6e to e9258db
-     - SIGNOFF PASS func and shift; shift 5.89 mW, 0.04%
+     - SIGNOFF PASS func and shift (slack from sign-off); shift 5.89 mW, 0.04%
      - +3.2
      - 
-     - +12.0
+     - +12.6
      - 0
      - 0
      - 
