@@ -165,7 +165,28 @@ and -6.1 ps). It resized 236 drivers for slew and capacitance, moved no cell
 to SLVT for setup, and read setup +9.7 ps and hold +4.0 ps after the repair,
 with 119 cells added and 463 nets to be routed again.
 
-The fix stage's detailed route was still in its first iteration at 18:40.
+The fix stage's detailed route began at 6,138 violations after its first
+pass and 3,654 after the next, and in the third iteration stopped on
+DRT-1231 on the same pin as in closing run 3:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_field_delay.g_stage\[4\].g_inner\[3\].fields\[17\]_reg/D does not have access point
+   Error: eco.tcl, 243 eco: detailed route failed: DRT-1231
+   fix_stage: the eco route stopped on a pin without an access point:
+   Pin u_field_delay.g_stage\[4\].g_inner\[3\].fields\[17\]_reg/D does not have access point
+   fix_stage: routing build/spm_top/eco_repaired.odb again from its guides in a new session
+   eco reroute: wires of 22386 nets taken out, routing every net from its guides
+
+So the stop is not chance: two runs with the same placement and different
+repairs lose that D pin's access point in the same router iteration. The
+fallback of commit 8cbf712 took over as meant: a new session read the
+repaired database, took out the wires of 22,386 nets, placed the fill and
+started a full detailed route from the guides at 19:30. That route takes
+about as long as the stage's first detailed route (158 minutes here), so
+it could not end before the session did, and the run ends there. The
+repaired database (``eco_repaired.odb``) and the stage's stamp are saved in
+the build folder.
 
 Early reading through the hierarchy, before the fix stages
 -----------------------------------------------------------

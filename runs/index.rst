@@ -401,7 +401,7 @@ sign-off. Area is the placed cell area without taps and fill.
      - closing-run-4
    * - closing run 4, top, detailed route and first fix stage
      - e9258db
-     - detailed route, 0 violations; fix stage read +9.7 / -15.5 before repair, +9.7 / +4.0 after; its route still running at the stop
+     - detailed route, 0 violations; fix stage read +9.7 / -15.5 before repair, +9.7 / +4.0 after; its route stopped on DRT-1231 on the same D pin as closing run 3, and the new-session full route from the guides was still running at the stop
      - +9.7
      - 
      - +4.0

@@ -38,16 +38,19 @@ pins stand on the south edge (commit 9874ed0). Closing run 4
 (runs/closing-run-4.rst) builds both levels with these changes from an
 empty build folder. Its tile gives SIGNOFF PASS in both workloads, with the
 same layout and timing as release 1.0 and the windowed power (shift 5.89
-mW, 0.04% of drop). Its top was routed with no violation and was in its
-first fix stage when this was written, so the top has no sign-off with the
-new pins and windows yet. Until it has, the top's figures below are release
+mW, 0.04% of drop). Its top was routed with no violation. The detailed
+route of its first fix stage stopped on a pin without an access point, the
+same pin as in closing run 3, and the fix stage's full route from the
+guides in a new session was still running when this was written. So the
+top has no sign-off with the new pins and windows yet. Until it has, the top's figures below are release
 1.0's.
 
 What is not shown: no run has yet been one uninterrupted `make signoff`.
 Closing run 3 (runs/closing-run-3.rst) tried that, and the detailed route
 of the top's first fix stage stopped on a pin without an access point. The
 fix stages now route their repaired database again in a new session when
-that happens (commit 8cbf712); that path has not yet run on such a stop.
+that happens (commit 8cbf712); in closing run 4 that path started as meant
+on the same stop, and its route had not ended when the run stopped.
 On the machine of closing run 4 the whole run takes longer than a session
 (the top's detailed route took 158 minutes on fourteen threads). The skew of
 `scan_clk0` in capture at SS is 96.5 ps against 100 ps, less than the 10 ps
