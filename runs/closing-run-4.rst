@@ -188,6 +188,15 @@ it could not end before the session did, and the run ends there. The
 repaired database (``eco_repaired.odb``) and the stage's stamp are saved in
 the build folder.
 
+A read of ``eco_repaired.odb`` (the database before that route) finds the
+flop, an SDFHx1 in R0, at x = 383.886 um and y = 121.5 um, 6.8 um from the
+die's east edge. Its east side abuts a clock buffer of the tree
+(``clkbuf_1_1__f_u_field_delay.g_stage[5].g_inner[3].gated_clk``, BUFx12,
+held FIRM), and its D pin's preferred access point lies 0.315 um into the
+cell. Its SE pin is on ``net3730``, the scan-enable branch named in closing
+run 3. Why the router loses the D pin's access point in its third
+iteration was not found in this session.
+
 Early reading through the hierarchy, before the fix stages
 -----------------------------------------------------------
 
