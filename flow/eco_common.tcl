@@ -94,6 +94,15 @@ proc eco_changed_nets {before} {
 proc eco_detailed_route {stage} {
   set reports $::env(REPORTS)
   write_db $::env(OUT)/${stage}_repaired.odb
+  # A stage named in ECO_ROUTE_FROM_GUIDES leaves its route to a session of its
+  # own that lays every net anew from the guides (flow/fix_stage.sh)
+  if {[info exists ::env(ECO_ROUTE_FROM_GUIDES)] && $stage in $::env(ECO_ROUTE_FROM_GUIDES)} {
+    set marker [open $::env(OUT)/${stage}_reroute.txt w]
+    puts $marker "ECO_ROUTE_FROM_GUIDES names $stage"
+    close $marker
+    puts "$stage: repaired database written, its route follows from the guides in a new session"
+    exit 0
+  }
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$::env(DETAIL_ROUTE_ARGS)} message]
   set lines [utl::teeStringEnd]

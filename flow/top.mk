@@ -177,9 +177,18 @@ $(eval $(call stage_rules,$(TOP_BUILD),droute,$(TOP_BUILD)/groute.odb,flow/load.
 # not hold) and hold
 top-eco: $(TOP_BUILD)/eco.odb
 
+# The first fix stage lays every net of its repaired database anew from the
+# guides, with fill placed first as in detailed routing (ECO_ROUTE_FROM_GUIDES,
+# flow/eco_reroute.tcl). Its route of the changed nets alone stopped on
+# DRT-1231 on the same flop's D pin in closing runs 3 and 4, each time after
+# about 95 minutes, and its passes took as long as a full route's (45 and 38
+# minutes against 38 and 51). The second stage's smaller change keeps the route
+# of the changed nets, since a full route would move every net's parasitics
+# after the last repair; on DRT-1231 it falls back to the same full route.
 TOP_ECO_ENV = ECO_DONT_USE="$(TOP_PLACE_DONT_USE)" ECO_FREE_CELLS="$(TOP_HOLD_CELLS)" \
   ECO_GRT_MAX_LAYER=$(TOP_GRT_MAX_LAYER) ECO_MAX_TRANSITION_PS=300 ECO_SETUP_MARGIN_PS=5 \
-  ECO_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ROUTE_LAYER_ADJUSTMENT=0.25 ECO_SDC_AFTER_SPEF=1
+  ECO_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ROUTE_LAYER_ADJUSTMENT=0.25 ECO_SDC_AFTER_SPEF=1 \
+  ECO_ROUTE_FROM_GUIDES=eco
 
 $(eval $(call fix_rules,$(TOP_BUILD),eco,droute,eco.tcl,$(TOP_SDC_FILES),\
   TOP_DROUTE_THREADS TOP_FILL_CELLS TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS TOP_PLACE_DONT_USE \
