@@ -107,15 +107,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_split_congest
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Fill goes in before the route, as in detailed routing. In closing run 4 the
-# first stage's route of the changed nets, laid without fill, kept 2,564 M1
-# spacing violations through its first two passes, where the top's routes
-# laid with the fill in place had 10 after their first pass. The cause of
-# those violations was not found; the fill first follows the routes that
-# ended clean.
 if {[llength $changed] > 0} {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
   eco_detailed_route eco_split
 }
 

@@ -182,9 +182,9 @@ top-eco: $(TOP_BUILD)/eco.odb
 # flow/eco_reroute.tcl). Its route of the changed nets alone stopped on
 # DRT-1231 on the same flop's D pin in closing runs 3 and 4, each time after
 # about 95 minutes, and its passes took as long as a full route's (45 and 38
-# minutes against 38 and 51). The second stage's smaller change keeps the route
-# of the changed nets, since a full route would move every net's parasitics
-# after the last repair; on DRT-1231 it falls back to the same full route.
+# minutes against 38 and 51). In closing run 5 the route from the guides
+# ended clean in 157 minutes, and the repair's hold of +4.0 ps read +2.9 ps
+# on the new wires.
 TOP_ECO_ENV = ECO_DONT_USE="$(TOP_PLACE_DONT_USE)" ECO_FREE_CELLS="$(TOP_HOLD_CELLS)" \
   ECO_GRT_MAX_LAYER=$(TOP_GRT_MAX_LAYER) ECO_MAX_TRANSITION_PS=300 ECO_SETUP_MARGIN_PS=5 \
   ECO_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ROUTE_LAYER_ADJUSTMENT=0.25 ECO_SDC_AFTER_SPEF=1 \
@@ -199,7 +199,12 @@ $(eval $(call fix_rules,$(TOP_BUILD),eco,droute,eco.tcl,$(TOP_SDC_FILES),\
 # limit, placed from the layout, and hold again
 top-eco-split: $(TOP_BUILD)/eco_split.odb
 
-TOP_ECO_SPLIT_ENV = $(TOP_ECO_ENV) ECO_SPLIT_CELL=BUFx4f_ASAP7_75t_L ECO_SPLIT_CELL_MANY=BUFx8_ASAP7_75t_L
+# The second stage routes from the guides too: in closing run 5 its route of
+# the changed nets (52 nets) stopped on DRT-1231 on another flop's D pin in its
+# third pass, after 2 hours. The variable comes after TOP_ECO_ENV's, so the
+# first stage's settings and stamp stay as they are.
+TOP_ECO_SPLIT_ENV = $(TOP_ECO_ENV) ECO_SPLIT_CELL=BUFx4f_ASAP7_75t_L ECO_SPLIT_CELL_MANY=BUFx8_ASAP7_75t_L \
+  ECO_ROUTE_FROM_GUIDES=eco_split
 
 $(eval $(call fix_rules,$(TOP_BUILD),eco_split,eco,eco_split.tcl,$(TOP_SDC_FILES),\
   TOP_DROUTE_THREADS TOP_FILL_CELLS TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS TOP_PLACE_DONT_USE \
