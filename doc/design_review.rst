@@ -444,5 +444,8 @@ The "Status" column says whether the covering test or run has been done.
      - Floorplan check of the placed top; clock skew and shift phase
        offsets through the hierarchy (flat timing) and sign-off on the new
        layout.
-     - open; the floorplan check passes on closing run 4's floorplan, and
-       the routed top is still to come
+     - open; the floorplan check passes on closing run 4's floorplan. Flat
+       timing on the top after its first fix stage (closing run 5) passes
+       in all six runs: skew at most 80.4 ps at SS in any domain, phase offsets
+       within 25 ps of nominal. The finished top and its sign-off are still
+       to come

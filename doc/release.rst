@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 of sandpiper-spm is the design as built and signed off by
-closing run 2 (runs/closing-run-2.rst), tagged ``v1.0``. The RTL is that
+closing run 2 (runs/closing-run-2.rst), commit 09589ab, tagged ``v1.0``. The RTL is that
 of the RTL freeze, commit 734daee.
 
 How the release was built

@@ -409,3 +409,33 @@ sign-off. Area is the placed cell area without taps and fill.
      - 0
      - 
      - closing-run-4
+   * - closing run 5, tile sign-off again (saved stages of closing run 4)
+     - 6b7bd84
+     - SIGNOFF PASS func and shift, the same databases and figures as closing run 4
+     - +3.2
+     - 
+     - +12.6
+     - 0
+     - 0
+     - 
+     - closing-run-5
+   * - closing run 5, top, first fix stage with its route from the guides
+     - 6b7bd84
+     - route from the guides, 0 violations after the 6th pass; read +6.8 / +0.4 on its extraction (+6.8 / +2.9 with the parasitics read first); own flat timing on it passes in all six runs
+     - +6.8
+     - 
+     - +0.4
+     - 
+     - 0
+     - 
+     - closing-run-5
+   * - closing run 5, top, second fix stage (fill placed before its route of the changed nets)
+     - 003b522
+     - repair +6.8 / +4.0; route of the changed nets 5,266 and 3,630 violations (M1 spacing 2,578), then DRT-1231 on another flop's D pin in the third pass; stopped
+     - +6.8
+     - 
+     - +4.0
+     - 
+     - 
+     - 
+     - closing-run-5

@@ -24,7 +24,7 @@ port budgets than sign-off does. The flow was fixed (commits 37893a8 and
 (restarted once at the split stage, after the environment was restarted).
 The final top gives SIGNOFF PASS in both workloads: setup +34.6 ps at SS,
 hold +2.8 ps at FF. Every own check passes on it. `signoff run --release`:
-SIGNOFF PASS at both levels in both workloads (tile 28 checks, top 30, runs/closing-run-2.rst). This is release 1.0 (doc/release.rst), tag `v1.0`.
+SIGNOFF PASS at both levels in both workloads (tile 28 checks, top 30, runs/closing-run-2.rst). This is release 1.0 (doc/release.rst), commit 09589ab, tag `v1.0`.
 **RTL freeze: commit 734daee**, with 100% line and branch coverage at both
 levels.
 
@@ -36,23 +36,28 @@ where the requirements put test on the south. Each workload's power is now
 taken over its defining activity alone (commit 3384f1b), and the scan clock
 pins stand on the south edge (commit 9874ed0). Closing run 4
 (runs/closing-run-4.rst) builds both levels with these changes from an
-empty build folder. Its tile gives SIGNOFF PASS in both workloads, with the
+empty build folder, and closing run 5 (runs/closing-run-5.rst) goes on from
+its saved stages. The tile gives SIGNOFF PASS in both workloads, with the
 same layout and timing as release 1.0 and the windowed power (shift 5.89
-mW, 0.04% of drop). Its top was routed with no violation. The detailed
-route of its first fix stage stopped on a pin without an access point, the
-same pin as in closing run 3, and the fix stage's full route from the
-guides in a new session was still running when this was written. So the
-top has no sign-off with the new pins and windows yet. Until it has, the top's figures below are release
+mW, 0.04% of drop). The top was routed with no violation. Its first fix
+stage now lays its route from the guides in a session of its own (commit
+6b7bd84); that route ended with no violation, and the own flat timing
+check passes on its database in all six runs (closing run 5). The route of
+the changed nets in the second fix stage stopped on a pin without an access
+point, on another flop's D pin, so the top has no sign-off with the new
+pins and windows yet. Until it has, the top's figures below are release
 1.0's.
 
 What is not shown: no run has yet been one uninterrupted `make signoff`.
 Closing run 3 (runs/closing-run-3.rst) tried that, and the detailed route
 of the top's first fix stage stopped on a pin without an access point. The
-fix stages now route their repaired database again in a new session when
-that happens (commit 8cbf712); in closing run 4 that path started as meant
-on the same stop, and its route had not ended when the run stopped.
-On the machine of closing run 4 the whole run takes longer than a session
-(the top's detailed route took 158 minutes on fourteen threads). The skew of
+fix stages route their repaired database again in a new session when that
+happens (commit 8cbf712), and both of the top's fix stages now take that
+route from the start (commit 6b7bd84 for the first; the second's setting
+is not yet run). On the machine of closing runs 4 and 5 the whole run
+takes longer than a session (the top's detailed route took 158 minutes on
+fourteen threads, and each fix stage's route from the guides about as
+long). The skew of
 `scan_clk0` in capture at SS is 96.5 ps against 100 ps, less than the 10 ps
 of margin that the project aims to keep on skew (runs/top-skew-diagnosis.rst).
 doc/release.rst lists these and the other open items.
