@@ -155,18 +155,18 @@ alone (``detailed_route -droute_end_iter 0``, fourteen threads, 48 minutes)
 on the stage's repaired database, with its violation report written to a
 folder outside the build. It gave the same 5,266 violations, and its report
 shows where the 2,578 M1 spacing violations lie: 1,353 of them involve a
-``clock_delay_*`` cell of the top's clock tree, and 834 involve VDD or VSS;
-the signal nets in them are mostly clock nets, among them the root nets of
-gated branches (``clknet_0_...``). The top's tree is built with
-``-apply_ndr root_only`` (``flow/spm_top_cts.tcl``), so those root nets
-carry a non-default rule. We read this as the lead: in a session that
-keeps the routed wires, the router judges the clock nets' existing wires
-and pin vias against their rule, and cannot mend them, while a route from
-the guides lays them anew. The sign-off tool's notes on this kit
-(``signoff help closing``) tie DRT-1231 on clock buffer pins and repair
-stops after the tree to the tree's non-default rules as well. This was not
-tested: taking the rule off the clock nets before a fix stage's route is
-the next thing to try.
+``clock_delay_*`` cell of the top's clock tree, and 834 involve VDD or VSS.
+The report names 663 other nets in them; of the 494 of these that a short
+script found in the database by name, 493 are clock nets, and all 493
+carry a non-default rule (the top's tree is built with ``-apply_ndr
+root_only``, ``flow/spm_top_cts.tcl``). We read this as the lead: in a
+session that keeps the routed wires, the router judges the clock nets'
+existing wires and pin vias against their rule and cannot mend them, while
+a route from the guides lays them anew. The sign-off tool's notes
+(``signoff help closing``) report other tool stops caused by the tree's
+non-default rules (ODB-0445 in repair after the tree, GRT-0183), not this
+one. This was not tested: taking the rule off the clock nets before a fix
+stage's route is the next thing to try.
 
 Flow change after this run
 --------------------------
