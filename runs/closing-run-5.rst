@@ -136,7 +136,8 @@ The fallback route from the guides would have needed about 160 minutes
 more, past the end of the session, so the run was stopped at that point
 (the make processes and the stage's session, by their ids). The stage's
 repaired database (``eco_split_repaired.odb``, with the fill) is kept in
-the build folder; its stamp is not, since the stage did not finish.
+the build folder; the stage wrote no ``eco_split.odb``, so make runs it
+again.
 
 What the router's source says about this error (OpenROAD's
 ``FlexDRWorker::initNet_term_helper``, read in a public copy of the
