@@ -393,12 +393,15 @@ and acknowledge, each through a two-flop synchronizer, and ``ahb_hreadyout``
 stays low until the handshake has completed, request and acknowledge both
 low again. In functional mode, with the core running, a transfer takes 7
 wait states when every synchronizer resolves at its first edge, and at most
-11 otherwise, and the first transfer after a fabric reset up to 3 more. In
-capture a transfer takes 13 wait states, and the first after a fabric reset
-up to 4 more. The first transfer after a fabric reset waits because the
-bridge lets four cycles of its clock (ahb_hclk in functional mode, scan_clk0
-in the test modes) pass after the reset before it raises a request, so that
-a late acknowledge of an abandoned request is never taken for the new one. Write
+11 otherwise. In capture a transfer takes 13 wait states. A transfer whose
+address phase comes within four cycles after a fabric reset, that is, is
+sampled before the fourth edge after the first edge that samples
+``ahb_hresetn`` high, takes up to 3 more in functional mode and up to 4 more
+in capture; a transfer that starts later takes 7 (13 in capture) again. Such
+a transfer waits because the bridge lets four cycles of its clock (ahb_hclk
+in functional mode, scan_clk0 in the test modes) pass after the reset before
+it raises any request, so that a late acknowledge of an abandoned request is
+never taken for a new one. Write
 data and read data are held stable while the request or acknowledge is high.
 The request for a new transfer is raised only once the acknowledge of the
 previous one has been seen low.
@@ -457,10 +460,10 @@ way: the request drops and the core side drops its acknowledge. The core
 registers and the sector traffic are not affected.
 
 The bridge raises the request of a transfer at the first edge of its clock
-after the edge that samples the address phase. For the first transfer after
-a fabric reset the request rises no earlier than the fourth edge after the
-first edge that samples ``ahb_hresetn`` high, and only once the previous
-transfer's acknowledge is seen low. A write that a fabric reset cuts short
+after the edge that samples the address phase. After a fabric reset no
+request rises before the fourth edge after the first edge that samples
+``ahb_hresetn`` high, and a request rises only once the previous transfer's
+acknowledge is seen low. A write that a fabric reset cuts short
 has taken effect once if the first edge that samples ``ahb_hresetn`` low
 comes after the edge that raised its request, and not at all otherwise.
 These edges are of ``ahb_hclk`` in functional mode and of ``scan_clk0`` in
