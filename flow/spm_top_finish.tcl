@@ -3,7 +3,7 @@ source flow/load.tcl
 set build $::env(TOP_BUILD)
 set final $build/final
 file mkdir $final
-read_db $build/eco_split.odb
+read_db $build/eco_vt.odb
 source scripts/spm_top_report.tcl
 
 # Every row filled, every supply pin on its net

@@ -91,7 +91,7 @@ TOP_STAGE_ENV = env OUT=$(TOP_BUILD) REPORTS=$(TOP_BUILD)/reports FLOW_SDC=$(TOP
 
 # Stages, as for the tile: stamps and rules from flow/stage.mk
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-droute top-eco top-eco-split top-finish top-gds top-tile-views \
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-droute top-eco top-eco-split top-eco-vt top-finish top-gds top-tile-views \
         top-early top-early-synth top-check top-image top-signoff top-clean top-session
 
 $(TOP_BUILD)/lib/%.lib: $(TOP_PLATFORM)/lib/NLDM/%.lib.gz
@@ -211,12 +211,24 @@ $(eval $(call fix_rules,$(TOP_BUILD),eco_split,eco,eco_split.tcl,$(TOP_SDC_FILES
   TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_GRT_MAX_LAYER TOP_MIN_CLOCK_ROUTING_LAYER TOP_ECO_SPLIT_ENV,\
   $(TOP_DROUTE_ENV) $(TOP_ECO_SPLIT_ENV) $(TOP_DROUTE_OPENROAD)))
 
+# Last fix: listed cells take a faster threshold voltage in place (same footprint
+# and pins, so no wire changes), for the few sign-off misses that the fix
+# stages leave; the list gives each swap's reason
+top-eco-vt: $(TOP_BUILD)/eco_vt.odb
+
+TOP_ECO_VT_ENV = ECO_VT_INPUT=$(TOP_BUILD)/eco_split.odb ECO_VT_SPEF=$(TOP_BUILD)/eco_split.spef \
+  ECO_VT_LIST=flow/spm_top_eco_vt.txt
+
+$(eval $(call stage_rules,$(TOP_BUILD),eco_vt,$(TOP_BUILD)/eco_split.odb,\
+  $(TOP_BUILD)/eco_split.spef flow/load.tcl flow/eco_vt.tcl flow/spm_top_eco_vt.txt $(TOP_SDC_FILES),\
+  TOP_THREADS TOP_ECO_VT_ENV,$(TOP_STAGE_ENV) $(TOP_ECO_VT_ENV) $(TOP_OPENROAD) flow/eco_vt.tcl))
+
 # Final database, DEF and parasitics, then the stream with the tiles' GDS
 TOP_FINAL := $(TOP_BUILD)/final
 top-finish: $(TOP_FINAL)/spm_top.def
 top-gds: $(TOP_FINAL)/spm_top.gds
 
-$(TOP_STAMPS)/finish: $(TOP_BUILD)/eco_split.odb FORCE
+$(TOP_STAMPS)/finish: $(TOP_BUILD)/eco_vt.odb FORCE
 	@$(call stage_hash,$< flow/load.tcl flow/spm_top_finish.tcl scripts/spm_top_report.tcl $(TOP_SDC_FILES),\
 	  TOP_THREADS TOP_FILL_CELLS)
 
