@@ -427,9 +427,9 @@ The "Status" column says whether the covering test or run has been done.
        (commit 3384f1b). The top's shift run takes each tile's power from the
        tile's shift run, which is now shift alone.
      - Sign-off power and IR of both levels in both workloads.
-     - open; the tile's shift window reads 5.89 mW (closing run 4,
-       517.5 to 2017.5 ns of the 3,532.5 ns run); the top waits for its new
-       layout
+     - fixed; closing run 6 signs off both levels in both workloads on
+       these windows: tile 25.64 mW (0.19%) and 5.89 mW (0.04%), top 225.5 mW
+       (0.92% / 1.00%) and 53.5 mW (0.22% / 0.24%), against 0.3% and 2.1%
    * - 36
      - The floorplan put ``scan_clk0`` to ``scan_clk3`` on the west edge,
        beside ``core_clk`` and among the 512 segment pins, where the
@@ -444,8 +444,7 @@ The "Status" column says whether the covering test or run has been done.
      - Floorplan check of the placed top; clock skew and shift phase
        offsets through the hierarchy (flat timing) and sign-off on the new
        layout.
-     - open; the floorplan check passes on closing run 4's floorplan. Flat
-       timing on the top after its first fix stage (closing run 5) passes
-       in all six runs: skew at most 80.4 ps at SS in any domain, phase offsets
-       within 25 ps of nominal. The finished top and its sign-off are still
-       to come
+     - fixed; the floorplan check passes on closing run 4's floorplan, and
+       closing run 6 signs off the top with the pins on the south edge.
+       Flat timing on it passes in all six runs: skew at most 81.0 ps at SS
+       in any domain, phase offsets within 25 ps of nominal

@@ -85,7 +85,8 @@ Open items
   measure a mix; on the shift loop alone the tile reads 5.89 mW (closing
   run 4). Its four scan clock pins stand on the west edge, where the
   requirements put test on the south. Both are fixed in the flow after
-  this release; a top with them has not yet been signed off.
+  this release, and closing run 6 (runs/closing-run-6.rst) signs off both
+  levels with them in both workloads; that layout is not released.
 * Not one uninterrupted run, as told above. The top's synthesis does not
   give the same netlist from run to run (Design review, finding 34), so a
   rebuild gives a top that differs in detail from this release's, and whose

@@ -140,14 +140,16 @@ Shift and capture timing
 The tile is signed off alone on its ``clk`` with a 5 ns period in shift and
 capture, and the figures hold for each of its eight places. Closing run 2 reads
 +4062.2 ps of setup at SS in both modes, and hold of +13.8 ps at SS, +12.0
-ps at TT and +12.6 ps at FF, the same as in functional mode.
+ps at TT and +12.6 ps at FF, the same as in functional mode; closing runs 4
+and 6 sign off the same tile layout with the same slack.
 
 At the top, the table gives the worst slack of the top's sign-off in
-closing run 2 in each phase group, taken from its per-endpoint timing tables
-by ``make top-phase-slack`` (``scripts/phase_slack.py``). Group k holds the
-pins of tiles k and k+4 and the ``scan_out`` ports of their chains. Group 0
-also holds the top's own registers, chains 32 to 37 and the functional
-outputs. The paths inside the tiles are the tile's.
+closing run 6 (runs/closing-run-6.rst) in each phase group, taken from its
+per-endpoint timing tables by ``make top-phase-slack``
+(``scripts/phase_slack.py``). Group k holds the pins of tiles k and k+4 and
+the ``scan_out`` ports of their chains. Group 0 also holds the top's own
+registers, chains 32 to 37 and the functional outputs. The paths inside the
+tiles are the tile's.
 
 .. list-table::
    :header-rows: 1
@@ -158,59 +160,57 @@ outputs. The paths inside the tiles are the tile's.
      - Capture setup (SS)
      - Capture hold (FF)
    * - 0
-     - +281.4 ps
-     - +2.8 ps
-     - +281.4 ps
-     - +2.8 ps
+     - +302.8 ps
+     - +3.0 ps
+     - +302.8 ps
+     - +3.0 ps
    * - 1
-     - +1359.3 ps
-     - +526.2 ps
-     - +403.8 ps
-     - +14.8 ps
+     - +1574.1 ps
+     - +422.7 ps
+     - +477.4 ps
+     - +13.6 ps
    * - 2
-     - +1387.2 ps
-     - +521.5 ps
-     - +353.6 ps
-     - +58.4 ps
+     - +1512.6 ps
+     - +434.9 ps
+     - +418.0 ps
+     - +47.7 ps
    * - 3
-     - +1375.6 ps
-     - +529.1 ps
-     - +373.8 ps
-     - +61.2 ps
+     - +1526.1 ps
+     - +440.4 ps
+     - +304.9 ps
+     - +88.5 ps
 
-FF is the worst hold corner in every group. The +2.8 ps of group 0 is a scan
-path inside the configuration registers
-(``u_config_regs.g_slice[6].g_window[0].value[6]_reg/SI``), which has the
-same slack in functional mode. The worst setup of group 0 is the enable of
-a clock gate in the configuration registers. In capture the worst setup of
-groups 1 to 3 is at the tiles' ``rst_n`` pins, and the worst
-hold is on ``win_cfg`` from the top's configuration registers, the paths
-that capture on ``scan_clk0`` keeps clear of the port skew. In shift the
-worst setup and hold of those groups are at their ``scan_out`` ports, which
-the tester samples in the last 2.5 ns of the phase's period.
+FF is the worst hold corner in every group. The +3.0 ps of group 0 is the D
+pin of a window register in the configuration registers
+(``u_config_regs.g_slice[2].g_window[0].value[20]_reg/D``); functional mode
+reads +4.0 ps of hold at FF. The worst setup of group 0 is the enable of a
+clock gate in the configuration registers. In capture the worst setup of
+groups 1 to 3 is at the tiles' ``rst_n`` pins, and the worst hold is on
+``win_cfg`` from the top's configuration registers, the paths that capture
+on ``scan_clk0`` keeps clear of the port skew. In shift the worst setup and
+hold of those groups are at their ``scan_out`` ports, which the tester
+samples in the last 2.5 ns of the phase's period.
 
-The top of closing run 2 passes sign-off in shift and capture at every
-corner. The own check of the phase offsets at the tiles (flat timing) finds
-phases 1 to 3 at +39.8, +35.6 and +39.8 ps from their nominal 1.25, 2.5 and
-3.75 ns at SS, and at -2.2, +3.5 and +10.5 ps at FF, against a limit of 100
-ps. The same check finds the skew of ``scan_clk0`` at 82.2 ps in shift and
-96.5 ps in capture at SS, against 100 ps; in capture every tile hangs on
-``scan_clk0`` behind its phase mux, and tile 3's registers are clocked
-latest.
+The top of closing run 6 passes sign-off's timing in shift and capture at
+every corner. The own check of the phase offsets at the tiles (flat timing)
+finds phases 1 to 3 at +2.8, +20.9 and +24.6 ps from their nominal 1.25, 2.5
+and 3.75 ns at SS, and at -2.5, +11.2 and +16.4 ps at FF (the worse of each
+phase's two tiles), against a limit of 100 ps. The same check finds the
+skew of ``scan_clk0`` at 81.0 ps in shift and in capture at SS, against 100
+ps. The four scan clock pins stand on the south edge.
 
 Power in shift
 --------------
 
 Sign-off takes each workload's power over its defining activity: in shift,
-the shift loop of the bench alone. On that window the tile draws 5.89 mW in
-the shift workload against 25.64 mW in the functional one, and its static
-drop is 0.04% against 0.19% (closing run 4). The top of release 1.0 reads
-45.6 mW in shift against 220.3 mW, and 0.20% on VDD and 0.21% on VSS
-against 0.92% and 1.00%, but those figures average the whole shift test,
-which is mostly functional traffic, capture and resets (design review,
-finding 35); its figures on the shift loop alone come with its next layout.
-The figures of both workloads are tabled in the Integration notes, section
-"Results".
+the shift loop of the bench alone, and in the functional workload the
+stretch of full traffic. On those windows the tile draws 5.89 mW in the
+shift workload against 25.64 mW in the functional one, and its static drop
+is 0.04% against 0.19%. The top, with each tile at the power of its own run
+in the same workload, draws 53.5 mW in shift against 225.5 mW, and its drop
+is 0.22% on VDD and 0.24% on VSS against 0.92% and 1.00%, with a limit of
+2.1% (closing run 6). The figures of both workloads are tabled in the
+Integration notes, section "Results".
 
 The stagger does not change these figures. Sign-off's drop is static, from
 the mean power over the workload, and spreading the edges leaves the mean

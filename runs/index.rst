@@ -439,3 +439,43 @@ sign-off. Area is the placed cell area without taps and fill.
      - 
      - 
      - closing-run-5
+   * - closing run 6, tile sign-off again (saved stages of closing run 4)
+     - 4a9b63c
+     - SIGNOFF PASS func and shift, the same databases and figures as closing run 4
+     - +3.2
+     - 
+     - +12.6
+     - 0
+     - 0
+     - 
+     - closing-run-6
+   * - closing run 6, top, second fix stage with its route from the guides
+     - a486547
+     - repair +6.8 / +4.0; route from the guides, 0 violations after the 8th pass; read +8.4 / +1.0 on its extraction, one pin over the slew limit
+     - +8.4
+     - 
+     - +1.0
+     - 
+     - 0
+     - 
+     - closing-run-6
+   * - closing run 6, top, first sign-off
+     - a486547
+     - slack passes in every mode and corner; electrical fails (one pin 0.3235 ns against 0.32) and clocks fail (one port register 0.0476 ns from the mean against 0.04705); stopped during the rule deck
+     - +8.4
+     - 
+     - +3.0
+     - 
+     - 
+     - 
+     - closing-run-6
+   * - closing run 6, top, swap stage and sign-off
+     - 0cabfe3
+     - two cells to SLVT in place; SIGNOFF PASS func and shift (slack from sign-off); own checks pass
+     - +8.4
+     - 
+     - +3.0
+     - 
+     - 0
+     - 3,184.5
+     - closing-run-6

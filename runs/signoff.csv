@@ -30,32 +30,36 @@ spm_tile-shift,synth_cells,29482
 spm_tile-shift,timed_endpoints,19725
 spm_tile-shift,wire_length_um,186554
 spm_top-func,bench_latency_cycles,14
+spm_top-func,bench_power_from_ns,932.061
+spm_top-func,bench_power_to_ns,3284.56
 spm_top-func,bench_sectors_per_crossing,26.57
-spm_top-func,cell_area_um2,3179.55
+spm_top-func,cell_area_um2,3184.46
 spm_top-func,core_area_um2,77670.1
 spm_top-func,die_area_um2,78308
 spm_top-func,excepted_endpoints,3894
 spm_top-func,exceptions,15
-spm_top-func,hold_slack_ns,0.002798
+spm_top-func,hold_slack_ns,0.00301
 spm_top-func,max_delays_ns,28.441
 spm_top-func,period_ns,0.941
-spm_top-func,power_mw,220.314
-spm_top-func,setup_slack_ns,0.034624
-spm_top-func,synth_cells,14768
+spm_top-func,power_mw,225.487
+spm_top-func,setup_slack_ns,0.008416
+spm_top-func,synth_cells,14871
 spm_top-func,timed_endpoints,36787
-spm_top-func,wire_length_um,325821
+spm_top-func,wire_length_um,328879
 spm_top-shift,bench_latency_cycles,14
+spm_top-shift,bench_power_from_ns,10625.6
+spm_top-shift,bench_power_to_ns,11825.6
 spm_top-shift,bench_sectors_per_crossing,26.57
-spm_top-shift,cell_area_um2,3179.55
+spm_top-shift,cell_area_um2,3184.46
 spm_top-shift,core_area_um2,77670.1
 spm_top-shift,die_area_um2,78308
 spm_top-shift,excepted_endpoints,3894
 spm_top-shift,exceptions,15
-spm_top-shift,hold_slack_ns,0.002798
+spm_top-shift,hold_slack_ns,0.00301
 spm_top-shift,max_delays_ns,28.441
 spm_top-shift,period_ns,0.941
-spm_top-shift,power_mw,45.6205
-spm_top-shift,setup_slack_ns,0.034624
-spm_top-shift,synth_cells,14768
+spm_top-shift,power_mw,53.5069
+spm_top-shift,setup_slack_ns,0.008416
+spm_top-shift,synth_cells,14871
 spm_top-shift,timed_endpoints,36787
-spm_top-shift,wire_length_um,325821
+spm_top-shift,wire_length_um,328879
