@@ -228,5 +228,7 @@ while the sign-offs ran), then ``make -k scan-checks``,
   ``SCAN PASS`` for all 4 tile chains and all 38 top chains.
 * Four-state reset simulation: ``XCHECK PASS``.
 
-Not done in this run: ``signoff run --release`` on this layout, ``make
-handoff`` HANDOFF.
+``make handoff`` then passed on these databases (runs/handoff-3.rst).
+
+Not done in this run: ``signoff run --release`` on this layout, and a
+release tag for it.

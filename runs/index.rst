@@ -479,3 +479,13 @@ sign-off. Area is the placed cell area without taps and fill.
      - 0
      - 3,184.5
      - closing-run-6
+   * - closing run 6, hand-off views
+     - addc61c
+     - HANDOFF PASS, 32 files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff-3

@@ -113,7 +113,7 @@ redone only when the content of its inputs changes.
 | `make top-signoff`, `make top-signoff-shift` | full sign-off of the top, functional and shift workload |
 | `make own-checks` | flat timing with skew and shift phases, hold-buffer and SLVT shares, channels, IR pictures, scan shift simulation and chain structure at both levels, four-state reset simulation |
 | `make signoff` | all of the above from the sources, both levels. In closing run 2 (15 cores) the tile took 52 minutes to its views, and the top 4.4 hours more to its views: detailed routing 104 minutes and the two fix stages 82 and 69 to 75 minutes, each with a detailed route of its own; then about 35 minutes of sign-off and 12 of own checks. On the slower machine of closing runs 4 to 6 the tile took 97 minutes to its views, its two sign-off runs on one thread each about 100 and 80 minutes beside the top, the top's detailed route 158 minutes on fourteen threads, its two fix stages 160 and 187 minutes, and the top's two sign-offs side by side about 70 minutes |
-| `make handoff` | copies the hand-off views of both levels into `build/handoff/` with a manifest (runs/handoff-2.rst) |
+| `make handoff` | copies the hand-off views of both levels into `build/handoff/` with a manifest (runs/handoff-3.rst for closing run 6) |
 | `make tile-early`, `make top-early`, `make top-early-synth` | early sign-off of the constraints and taps |
 | `make tile-check-floorplan`, `make top-check` | floorplan and scan targets of the placed levels |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
